@@ -66,7 +66,7 @@
       "+test=completions,drain_hold +seed=4",
       "+test=leaks,command_repeat +seed=5",
       "+test=release,tag_find,release_race +seed=6",
-      "+test=random +seed=7",
+      "+test=random,unserved +seed=7",
       "+test=core_reset +seed=8",
       "+test=fabric_reset,fabric_reset_busy +seed=9",
       "+test=reset_sweep_core +seed=10",

@@ -368,9 +368,9 @@ Register map
 
 The AHB-Lite slave decodes ``ahb_haddr[7:0]``.
 Only 32-bit transfers (``ahb_hsize`` 010) at word addresses are served.
-Every transfer crosses to ``core_clk`` and back, and takes about eight ``fabric_clk`` cycles with wait states.
+Every served transfer crosses to ``core_clk`` and back, and takes about eight ``fabric_clk`` cycles with wait states.
 Only ``TAG_DRAIN`` can take longer, while ``cpl_out_ready`` holds the completions that it waits for. No other transfer waits on the datapath.
-Reserved addresses read zero and ignore writes.
+Reserved addresses read zero and ignore writes, and writes to ``ID`` and ``TAG_COUNT`` are ignored, all with an OKAY response.
 
 .. list-table::
    :header-rows: 1
@@ -428,7 +428,7 @@ Commands
 ~~~~~~~~
 
 A write to ``CMD`` runs one command, and its AHB transfer ends when the command is done.
-An unknown command, or an index beyond the table, ends with an ERROR response and has no effect.
+A write of an unknown command, or of an index beyond the table, is not served.
 
 .. list-table::
    :header-rows: 1
@@ -513,6 +513,26 @@ A release that finds no target therefore cannot touch a request that took the ta
 After a core reset every window and CAM entry is zero, so disabled and not valid.
 The segment table is not cleared by reset, and must be written before a segmented window that uses it is enabled.
 
+Transfers that are not served
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slave does not serve these transfers:
+
+* a read or write of any other size (``ahb_hsize`` 000, 001, or 011 and above), at any address,
+* a 32-bit read or write at an address that is not a word address (``ahb_haddr[1:0]`` other than 00),
+* a write to ``CMD`` with an unknown command or an index beyond the table,
+* every transfer while the slave sees the core side in reset, and every transfer whose address phase is sampled while the fabric reset is asserted.
+
+Each of them ends with the two-cycle ERROR response, which is one cycle with ``ahb_hreadyout`` low and ``ahb_hresp`` ERROR followed by one cycle with ``ahb_hreadyout`` high and ``ahb_hresp`` ERROR.
+Wait states (``ahb_hreadyout`` low, ``ahb_hresp`` OKAY) may come before it.
+The transfer changes no staging word, window, CAM or segment entry, tag state, release target or counter, and ``ahb_hrdata`` carries no data.
+
+The next transfer may follow back to back.
+Its address phase is sampled at the edge that ends the ERROR response, so the master can still withdraw it in the second ERROR cycle by driving ``ahb_htrans`` IDLE, as AHB-Lite allows.
+A transfer that is not withdrawn is served, or not, by the same rules as any other.
+
+A transfer that a reset cuts off while it is under way also ends with the two-cycle ERROR response, and the Resets section says when its effect can remain.
+
 Where requests meet
 -------------------
 
@@ -549,9 +569,9 @@ The cases below are the only ones where the outcome depends on the order of two 
    * - ``TAG_DRAIN`` while a released tag's last completion is held in the match stage or behind it
      - the drain waits until that completion has passed, so the tag cannot be handed out while the held completion can still retire it
    * - a configuration access while the core side is in reset
-     - it ends with an ERROR response and no effect
+     - it is not served
    * - a configuration access while the fabric side is in reset
-     - it ends with an ERROR response and no effect
+     - it is not served
    * - a transfer that starts after a fabric reset while the core still runs the command of an abandoned transfer
      - it waits until that command has ended, and then runs with its own address and data
 
@@ -571,10 +591,10 @@ No port takes a transfer while the logic behind it is in reset.
      - effect
    * - ``core_rst_n``
      - 16 ``fabric_clk`` cycles (64 ns, 72 ``core_clk`` cycles)
-     - Every header and completion inside is lost. Windows and CAM are cleared, counters are zero and every tag is quarantined. The ready outputs are low from the second ``core_clk`` edge after the pin falls, the valid outputs from the third, and all stay low until the third edge after the pin rises. The AHB side stays live and answers every transfer with ERROR while it sees the core in reset. A transfer that was waiting for the core ends with ERROR. Its effect is lost with the reset, except that a ``SEG_WRITE`` may have reached the segment table, which reset does not clear.
+     - Every header and completion inside is lost. Windows and CAM are cleared, counters are zero and every tag is quarantined. The ready outputs are low from the second ``core_clk`` edge after the pin falls, the valid outputs from the third, and all stay low until the third edge after the pin rises. The AHB side stays live and serves no transfer while it sees the core in reset. A transfer that was waiting for the core ends with ERROR. Its effect is lost with the reset, except that a ``SEG_WRITE`` may have reached the segment table, which reset does not clear.
    * - ``fabric_rst_n``
      - 4 ``fabric_clk`` cycles (16 ns, 18 ``core_clk`` cycles)
-     - The synchronized reset is asserted from the second ``fabric_clk`` edge after the pin falls to the second edge after it rises. While it is asserted the AHB slave serves no transfer. A transfer that is under way when it asserts, and every transfer whose address phase is sampled while it is asserted, ends with the two-cycle ERROR response. Otherwise ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY. A write that was under way takes effect once if it had already reached the core side, and otherwise not at all, although it ends with ERROR. The first transfer served is one whose address phase is sampled at the third ``fabric_clk`` edge after the pin rises, or later. A command that the core is running is not cut short, and the next transfer waits for it. The datapath and tables are not disturbed. From power-up the slave's state is unknown until its reset has acted, so the first two cycles of the synchronized reset may show an ERROR response, and the slave is idle from its third edge on.
+     - The synchronized reset is asserted from the second ``fabric_clk`` edge after the pin falls to the second edge after it rises. While it is asserted the AHB slave serves no transfer, and a transfer that is under way when it asserts also ends with the two-cycle ERROR response. Otherwise ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY. A write that was under way takes effect once if it had already reached the core side, and otherwise not at all, although it ends with ERROR. The first transfer served is one whose address phase is sampled at the third ``fabric_clk`` edge after the pin rises, or later. A command that the core is running is not cut short, and the next transfer waits for it. The datapath and tables are not disturbed. From power-up the slave's state is unknown until its reset has acted, so the first two cycles of the synchronized reset may show an ERROR response, and the slave is idle from its third edge on.
 
 The shortest assertion lets the other side see the reset, withdraw a transfer between the clocks, and return both handshake flags to zero.
 The AHB side sees the end of a core reset within four ``fabric_clk`` cycles.

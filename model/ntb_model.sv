@@ -209,6 +209,7 @@ package ntb_model_pkg;
     logic [3:0]  command;
     int          index;
     bit          command_valid;
+    bit          served;
     logic [63:0] segment_old;
     bit          segment_old_known;
     int          drained[$];
@@ -236,6 +237,7 @@ package ntb_model_pkg;
     tag_state_t     tag_state[NUM_TAGS];
     realtime        free_earliest[NUM_TAGS];
     realtime        free_latest[NUM_TAGS];
+    realtime        outstanding_since[NUM_TAGS];
     int             retire_cycle[NUM_TAGS];
     bit             release_pending[NUM_TAGS];
     reverse_entry_t reverse[NUM_TAGS];
@@ -280,6 +282,8 @@ package ntb_model_pkg;
     logic [3:0]  ahb_command;
     int          ahb_index;
     bit          ahb_command_valid;
+    bit          ahb_served;
+    logic [2:0]  ahb_size;
     logic [63:0] ahb_segment_old;
     bit          ahb_segment_old_known;
     int          ahb_drained[$];
@@ -309,6 +313,7 @@ package ntb_model_pkg;
         tag_state[t] = TAG_QUARANTINED;
         free_earliest[t] = 0.0;
         free_latest[t] = 0.0;
+        outstanding_since[t] = 0.0;
         retire_cycle[t] = -1000000;
         release_pending[t] = 0;
         reverse[t] = '0;
@@ -595,6 +600,7 @@ package ntb_model_pkg;
       reverse_known[tag] = 1;
       if (target_tag == tag) target_mode = TARGET_NONE;
       tag_state[tag] = TAG_OUTSTANDING;
+      outstanding_since[tag] = left;
       free_latest[tag] = NEVER;
       tags_checked++;
       return "";
@@ -1019,7 +1025,8 @@ package ntb_model_pkg;
       ahb_version = version;
     endfunction
 
-    function string ahb_begin(bit write, logic [7:0] address, logic [31:0] data, realtime now);
+    function string ahb_begin(bit write, logic [7:0] address, logic [31:0] data, realtime now,
+                              logic [2:0] size = 3'b010);
       ahb_write = write;
       ahb_address = address;
       ahb_data = data;
@@ -1028,7 +1035,9 @@ package ntb_model_pkg;
       ahb_command = data[3:0];
       ahb_index = int'(data[24:16]);
       ahb_command_valid = 0;
-      if (!(write && address == ADDR_CMD)) return "";
+      ahb_size = size;
+      ahb_served = size == 3'b010 && address[1:0] == 2'b00;
+      if (!(write && address == ADDR_CMD) || !ahb_served) return "";
       ahb_command_valid = command_valid(ahb_command, ahb_index);
       if (!ahb_command_valid || core_in_reset) return "";
 
@@ -1150,6 +1159,7 @@ package ntb_model_pkg;
       end
       if (address == ADDR_TAG_COUNT) begin
         int outstanding;
+        int settled;
         int quarantined;
         int unsure;
         int retiring;
@@ -1157,15 +1167,18 @@ package ntb_model_pkg;
         outstanding = count_tags(TAG_OUTSTANDING);
         quarantined = count_tags(TAG_QUARANTINED);
         unsure = count_tags(TAG_UNSURE);
+        settled = 0;
         retiring = 0;
         pending = 0;
+        // A tag that left during the transfer may have been allocated after the count was sampled.
         for (int t = 0; t < NUM_TAGS; t++) begin
+          if (tag_state[t] == TAG_OUTSTANDING && !release_pending[t] && outstanding_since[t] < ahb_start) settled++;
           if (tag_state[t] == TAG_FREE && free_latest[t] >= ahb_start) retiring++;
           if (release_pending[t]) pending++;
         end
-        if (int'(data[9:0]) < outstanding - pending
+        if (int'(data[9:0]) < settled
             || int'(data[9:0]) > outstanding + retiring + unsure + tag_requests_in_flight())
-          return $sformatf("TAG_COUNT outstanding %0d, expected %0d to %0d", data[9:0], outstanding - pending,
+          return $sformatf("TAG_COUNT outstanding %0d, expected %0d to %0d", data[9:0], settled,
                            outstanding + retiring + unsure + tag_requests_in_flight());
         if ((!drain_pending && int'(data[25:16]) < quarantined)
             || int'(data[25:16]) > quarantined + unsure + pending + (drain_pending ? NUM_TAGS : 0))
@@ -1326,6 +1339,7 @@ package ntb_model_pkg;
       transfer.command = ahb_command;
       transfer.index = ahb_index;
       transfer.command_valid = ahb_command_valid;
+      transfer.served = ahb_served;
       transfer.segment_old = ahb_segment_old;
       transfer.segment_old_known = ahb_segment_old_known;
       transfer.drained = ahb_drained;
@@ -1341,6 +1355,7 @@ package ntb_model_pkg;
       ahb_command = transfer.command;
       ahb_index = transfer.index;
       ahb_command_valid = transfer.command_valid;
+      ahb_served = transfer.served;
       ahb_segment_old = transfer.segment_old;
       ahb_segment_old_known = transfer.segment_old_known;
       ahb_drained = transfer.drained;
@@ -1425,6 +1440,14 @@ package ntb_model_pkg;
                           && ahb_start < reset_rise + 3.0 * core_period + 4.0 * FABRIC_PERIOD;
       close_version(finish);
 
+      // transfers that are not served
+      if (!ahb_served) begin
+        if (!error_response)
+          message = $sformatf("%s of %02h with size %03b ended OKAY", ahb_write ? "write" : "read", ahb_address,
+                              ahb_size);
+        return message;
+      end
+
       if (started_in_reset) begin
         if (!error_response) message = $sformatf("transfer to %02h during core reset ended OKAY", ahb_address);
         if (ahb_write && ahb_address == ADDR_CMD && ahb_command == CMD_SEG_WRITE) segment_write_uncertain();
@@ -1457,6 +1480,7 @@ package ntb_model_pkg;
 
     // Ends a transfer that a fabric reset cut off. One that surely reached the core still takes effect once.
     function string ahb_lost(bit may_have_acted, bit reached, realtime finish);
+      if (!ahb_served) return "";
       if (reached && ahb_write && ahb_address == ADDR_CMD && ahb_command_valid && !core_in_reset) begin
         running = current_transfer();
         running_valid = 1;
