@@ -128,8 +128,13 @@ views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/$(BLOCK)_$(corner).lib) $(FL
 $(FLOW_DIR)/$(BLOCK)_%.lib: $(FLOW_DIR)/6_final.odb $(FINAL).spef flow/views.tcl tools/views_hook.tcl constraints/func.sdc
 	VIEW_CORNER=$* $(LAYOUT) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/views_$*.log
 
-$(FLOW_DIR)/%.sdc: constraints/%.sdc
-	cp $< $@
+# Each mode's constraints are written again with the reference arrival resolved,
+# so that the hand-off SDC sources nothing. OpenSTA writes them from the final
+# netlist and SPEF, one session a mode, because the router's own timer picks
+# another reference register, and in shift mode one that OpenSTA cannot use.
+$(FLOW_DIR)/%.sdc: $(FINAL).v $(FINAL).spef constraints/%.sdc flow/handoff_sdc.tcl flow/settings.tcl
+	NETLIST=$(FINAL).v SPEF_FILE=$(FINAL).spef SDC_FILE=constraints/$*.sdc OUT_FILE=$@ \
+	  $(STA) flow/handoff_sdc.tcl 2>&1 | tee $(FLOW_DIR)/sdc_$*.log
 
 # HAND-OFF
 # The views that chip integration takes, in one folder with a manifest.
@@ -249,7 +254,7 @@ OWN_SPEF_slow ?= $(FLOW_DIR)/final.spef
 OWN_SPEF_fast ?= $(FLOW_DIR)/final.spef
 
 OWN_PASSES := $(addprefix $(OWN_DIR)/,scan_shift.pass xprop.pass clocks_slow.pass clocks_fast.pass cells.pass \
-  handoff_slow.pass handoff_fast.pass handoff_gds.pass)
+  handoff_slow.pass handoff_fast.pass handoff_gds.pass handoff_sdc_func.pass handoff_sdc_shift.pass)
 
 # No own check reads clock-path slew, so a limit on it in the constraints
 # stops the target until one does.
@@ -321,12 +326,36 @@ $(OWN_DIR)/handoff_gds.pass: $(OWN_DIR)/handoff_gds.stamp
 	$(PYTHON_EXE) scripts/check_handoff_gds.py $(HANDOFF_DIR)/$(BLOCK).gds $(HANDOFF_DIR)/$(BLOCK).lef $(OWN_DIR) 2>&1 | tee $(OWN_DIR)/handoff_gds.log
 	touch $@
 
+# Each hand-off SDC is read in a copy of the hand-off folder with the kit's
+# Liberty only, and timed at SS against the project's SDC of the same mode on
+# the handed-off netlist and SPEF.
+SDC_CORNER := slow
+
+$(OWN_DIR)/sdc_project_%.stamp: FORCE
+	@$(STAMP) $@ "$(STA_VERSION)" $(HANDOFF_DIR)/$(BLOCK).v $(HANDOFF_DIR)/$(BLOCK).spef constraints/$*.sdc flow/settings.tcl scripts/check_handoff_sdc.tcl
+
+$(OWN_DIR)/sdc_project_%.txt: $(OWN_DIR)/sdc_project_%.stamp
+	MODE=$* CORNER=$(SDC_CORNER) NETLIST=$(HANDOFF_DIR)/$(BLOCK).v SPEF_FILE=$(HANDOFF_DIR)/$(BLOCK).spef SDC_FILE=constraints/$*.sdc OUT_DIR=$(OWN_DIR) \
+	  $(STA) scripts/check_handoff_sdc.tcl 2>&1 | tee $(OWN_DIR)/sdc_project_$*.log
+
+$(OWN_DIR)/handoff_sdc_%.stamp: $(OWN_DIR)/sdc_project_%.txt FORCE
+	@$(STAMP) $@ "$(STA_VERSION)" $(HANDOFF_DIR)/$(BLOCK).v $(HANDOFF_DIR)/$(BLOCK).spef $(HANDOFF_DIR)/$(BLOCK)_$*.sdc $(HANDOFF_DIR)/manifest.txt \
+	  $(OWN_DIR)/sdc_project_$*.txt flow/settings.tcl scripts/check_handoff_sdc.tcl
+
+$(OWN_DIR)/handoff_sdc_%.pass: $(OWN_DIR)/handoff_sdc_%.stamp
+	rm -f $@
+	MODE=$* CORNER=$(SDC_CORNER) HANDOFF_DIR=$(HANDOFF_DIR) PROJECT_FIGURES=$(OWN_DIR)/sdc_project_$*.txt OUT_DIR=$(OWN_DIR) \
+	  $(STA) scripts/check_handoff_sdc.tcl 2>&1 | tee $(OWN_DIR)/handoff_sdc_$*.log
+	touch $@
+
+.SECONDARY: $(foreach mode,func shift,$(OWN_DIR)/sdc_project_$(mode).stamp $(OWN_DIR)/sdc_project_$(mode).txt $(OWN_DIR)/handoff_sdc_$(mode).stamp)
+
 # SELF-TESTS OF THE OWN CHECKS
 # Each check runs on its bad input from tests/cases. A self-test passes only
 # when the check fails on a figure (exit 1) and names the expected item. A check
 # that cannot run exits 2, and that fails the self-test.
 SELFTEST_DIR := $(OWN_DIR)/selftest
-SELFTESTS := $(addprefix selftest-,scan-shift xprop clocks cells-hold cells-slvt handoff-ports handoff-gds)
+SELFTESTS := $(addprefix selftest-,scan-shift xprop clocks cells-hold cells-slvt handoff-ports handoff-gds handoff-sdc)
 .PHONY: $(SELFTESTS)
 
 expect_failure = mkdir -p $(SELFTEST_DIR); status=0; $(1) || status=$$?; \
@@ -365,3 +394,13 @@ selftest-handoff-ports: $(HANDOFF_BAD_LEF) $(OWN_DIR)/flat_slow.txt
 
 selftest-handoff-gds: $(HANDOFF_BAD_LEF)
 	@$(call expect_failure,$(PYTHON_EXE) scripts/check_handoff_gds.py $(HANDOFF_DIR)/$(BLOCK).gds $(HANDOFF_BAD_LEF) $(SELFTEST_DIR)/handoff_gds > $(SELFTEST_DIR)/handoff_gds.log 2>&1,$(SELFTEST_DIR)/handoff_gds/handoff_gds.txt,^handoff_gds pin xbar_ready\[2\] lef missing gds M6 .* fail$$)
+
+# The bad folder is the hand-off with the old copy of the functional SDC, which
+# sources /opt/signoff/sdc.tcl.
+HANDOFF_BAD_DIR := $(SELFTEST_DIR)/handoff_sourced
+
+$(HANDOFF_BAD_DIR)/manifest.txt: $(HANDOFF_DIR)/manifest.txt constraints/func.sdc tests/cases/handoff_sdc_sourced.tcl
+	tclsh tests/cases/handoff_sdc_sourced.tcl $(HANDOFF_DIR) constraints/func.sdc $(HANDOFF_BAD_DIR)
+
+selftest-handoff-sdc: $(HANDOFF_BAD_DIR)/manifest.txt $(OWN_DIR)/sdc_project_func.txt
+	@$(call expect_failure,MODE=func CORNER=$(SDC_CORNER) HANDOFF_DIR=$(HANDOFF_BAD_DIR) PROJECT_FIGURES=$(OWN_DIR)/sdc_project_func.txt OUT_DIR=$(SELFTEST_DIR)/handoff_sdc $(STA) scripts/check_handoff_sdc.tcl > $(SELFTEST_DIR)/handoff_sdc.log 2>&1,$(SELFTEST_DIR)/handoff_sdc/handoff_sdc_func.txt,^handoff_sdc path diuca_ntb_func.sdc line [0-9]+ /opt/signoff/sdc.tcl outside fail$$)

@@ -155,7 +155,7 @@ Inputs are driven as if by a ``BUFx4_ASAP7_75t_L`` and outputs see 4 fF, and the
      - ``fabric_clk``
 
 In shift mode every port is timed against ``scan_clk`` with external delays from 0 to 4 ns, ``scan_in``, ``scan_en`` and ``test_mode`` included.
-The SDC of each mode is in the hand-off. It takes the reference arrival from the installed sign-off's ``sdc.tcl`` (``at_mean_arrival``), so a chip tool without it must set the external delays from the reference columns above.
+The SDC of each mode in the hand-off stands alone and names the register that these delays count from (see Hand-off views).
 
 The crossbar arbiter consumes ``xbar_*`` in the cycle they leave the block, and ``xbar_ready`` must reach the block 578 ps after the clock at the latest.
 Inside, ``xbar_ready`` loads only the output buffers' read pointers and counts, and a later ``xbar_ready`` cannot be absorbed.
@@ -326,13 +326,126 @@ Hand-off views
    * - ``diuca_ntb.v``, ``diuca_ntb.spef``
      - routed netlist and its parasitics, for flat timing
    * - ``diuca_ntb_func.sdc``, ``diuca_ntb_shift.sdc``
-     - the constraints of both modes
+     - the constraints of both modes, for the routed netlist
 
 The timing models carry the block's 5% OCV on every arc, so the chip must not derate the block's arcs again.
 The project's own check places the block by its LEF in a small chip wrapper, times the wrapper with the Liberty at both corners, and compares every port with flat timing of the routed netlist.
 On run 12 no port differs by more than 10 ps (the hold uncertainty). The largest difference is 5.6 ps, on the reset setup of ``core_rst_n``, and every other port is within 2.7 ps.
 On an earlier layout ``cpl_out_ready`` setup came out 8.5 ps optimistic, because the model writer does not follow an arc between two outputs of one adder cell, so that figure can move with the layout.
 The same check compares the pins of the LEF, the Liberty, the netlist and the GDS.
+
+Constraints
+~~~~~~~~~~~
+
+Each hand-off SDC holds our constraints of its mode as OpenSTA reads them on the routed netlist and SPEF at SS, written out again by ``write_sdc``.
+It sources no file and uses no variable.
+Clocks are always propagated, so the files serve the routed netlist only.
+Times are in ps and capacitances in fF, the units of the kit's Liberty, and the files set no units of their own.
+They are read after the kit's Liberty of one corner, the netlist and the SPEF, with nothing set before:
+
+.. code-block:: tcl
+
+   read_verilog diuca_ntb.v
+   link_design diuca_ntb
+   read_spef diuca_ntb.spef
+   read_sdc diuca_ntb_func.sdc
+   read_spef diuca_ntb.spef
+
+The SDC sets the port loads, so the SPEF is read again after it.
+
+Every external delay counts from the clock arrival at one register of the block (``-reference_pin``), the register nearest the mean arrival of its clock's registers at SS.
+Its late arrival times setup and its early arrival times hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clock
+     - reference (clock pin)
+     - SS, early and late
+     - FF, early and late
+   * - func
+     - ``core_clk``
+     - ``u_lane[1].g_tag[1].entry_tag[6]$_DFF_P_/CLK``
+     - 235.4 ps, 279.5 ps
+     - 148.1 ps, 173.5 ps
+   * - func
+     - ``fabric_clk``
+     - ``u_ahb.ahb_hrdata[21]$_DFF_P_/CLK``
+     - 101.3 ps, 124.4 ps
+     - 61.6 ps, 73.8 ps
+   * - shift
+     - ``scan_clk``
+     - ``u_regs.drain_request$_SDFFE_PP0P_/CLK``
+     - 262.4 ps, 305.8 ps
+     - 171.3 ps, 196.9 ps
+
+At FF our own constraints pick again, and the late arrival of the register nearest the FF mean of ``core_clk`` is 2.5 ps earlier than that of the one named here.
+We timed run 12 at FF with OpenSTA on the hand-off netlist and SPEF, once with each SDC.
+The functional hand-off SDC gives 2.5 ps less setup slack at the inputs and 2.5 ps more at the outputs than our own, and in both modes hold at the ports moves by up to 1.0 ps.
+The worst hold slack at FF is internal and does not change.
+
+``write_sdc`` keeps every constraint but none of the comments, and it spells some of them out differently:
+
+* Input and output delays, driving cells, loads and case analysis are given port by port, the delays with ``-min``, ``-max`` and ``-add_delay``.
+* The general derates are written as ``set_timing_derate -early 0.95`` and ``-late 1.05``, which cover cell and net delays as before. The 10% derates stay on the two macro cells (``fakeram_256x64``, ``fakeregfile_128x64``).
+* ``set_load 4`` becomes ``set_load -pin_load 4``, and the driving cell gets an input transition of 0, its default.
+
+The reasons for the exceptions and the case analysis, which the files no longer carry, are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - constraint
+     - reason
+   * - func
+     - case analysis 0 on ``test_mode`` and ``scan_en``
+     - both clock muxes pass their own clock, and every scan flop takes D
+   * - func
+     - case analysis 0 on ``scan_in`` and ``scan_clk``
+     - ``scan_in`` reaches only SI pins and ``scan_clk`` is shut out of both muxes, so neither is timed against the functional clocks
+   * - func
+     - ``set_max_delay 889 -ignore_clock_latency`` between ``core_clk`` and ``fabric_clk``, with ``set_false_path -hold``
+     - the configuration handshake moves held address and data behind a two-flop synchronized toggle, and one core period lets them settle before the toggle can be seen
+   * - both
+     - ``set_max_delay 889 -ignore_clock_latency`` from ``core_rst_n`` and ``fabric_rst_n``, with ``set_false_path -hold``
+     - each raw reset is asynchronous and reaches only the first stage of its own synchronizer. The bound keeps those wires short
+   * - shift
+     - case analysis 1 on ``test_mode`` and ``scan_en``, 0 on ``core_clk`` and ``fabric_clk``
+     - both trees carry ``scan_clk``, and every scan flop takes SI
+
+Note that OpenSTA, reading the kit's Liberty, times each clock gate (``ICGx*``) through a CLK to GCLK arc whose ``when`` condition is always true while ``scan_en`` is 1, and that arc has a fall table only.
+In shift mode every flop behind a clock gate then sees the falling clock edge alone, and 31,669 endpoints of run 12 are unconstrained.
+The shift SDC names an ungated register for this reason, so its port delays hold in such a tool.
+Shift timing of the gated flops in OpenSTA needs that ``when`` removed from a copy of the kit's SEQ Liberty.
+
+The project's own check copies the hand-off folder and reads each SDC there in OpenSTA, with the kit's Liberty at SS, the netlist and the SPEF and nothing else.
+It fails on any warning or error while the SDC is read, and on any path in an SDC or the manifest that leads outside the folder and the kit.
+It then times the same netlist with our own SDC of the mode, and every figure below must agree within 0.1 ps.
+On run 12 both SDCs read cleanly and every figure is equal.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - worst setup
+     - worst hold
+     - inputs, setup and hold
+     - outputs, setup and hold
+     - unconstrained endpoints
+   * - func
+     - 25.751 ps
+     - 15.218 ps
+     - 25.751 ps, 15.218 ps
+     - 64.636 ps, 102.749 ps
+     - 0
+   * - shift
+     - 534.045 ps
+     - 24.383 ps
+     - 534.045 ps, 24.383 ps
+     - 5611.355 ps, 98.229 ps
+     - 31,669
 
 Estimates
 ---------

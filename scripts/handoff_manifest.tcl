@@ -4,16 +4,16 @@ if {[llength $argv] != 1} {
 }
 set handoff_dir [lindex $argv 0]
 
-# file, view, source in the repository
+# file, view, writer
 set views {
-  diuca_ntb.gds       {layout, SRAM macros as empty cells}       flow/gds.py
-  diuca_ntb.lef       {abstract, pins on M4 to M7}                flow/finish.tcl
-  diuca_ntb_slow.lib  {timing model, SS}                          flow/views.tcl
-  diuca_ntb_fast.lib  {timing model, FF}                          flow/views.tcl
-  diuca_ntb.v         {routed netlist with fill and taps}         flow/finish.tcl
-  diuca_ntb.spef      {parasitics, one RC set for both corners}   flow/finish.tcl
-  diuca_ntb_func.sdc  {constraints, functional mode}              constraints/func.sdc
-  diuca_ntb_shift.sdc {constraints, scan shift}                   constraints/shift.sdc
+  diuca_ntb.gds       {layout, SRAM macros as empty cells}       {KLayout, kit cells merged}
+  diuca_ntb.lef       {abstract, pins on M4 to M7}                {router, write_abstract_lef}
+  diuca_ntb_slow.lib  {timing model, SS}                          {router, write_timing_model}
+  diuca_ntb_fast.lib  {timing model, FF}                          {router, write_timing_model}
+  diuca_ntb.v         {routed netlist with fill and taps}         {router, write_verilog}
+  diuca_ntb.spef      {parasitics, one RC set for both corners}   {router, write_spef}
+  diuca_ntb_func.sdc  {constraints, functional mode}              {OpenSTA, write_sdc at SS}
+  diuca_ntb_shift.sdc {constraints, scan shift}                   {OpenSTA, write_sdc at SS}
 }
 
 set commit unknown
@@ -28,8 +28,8 @@ set lines {}
 lappend lines "Diuca-NTB hand-off views"
 lappend lines "commit $commit"
 lappend lines ""
-lappend lines [format "%-20s %-42s %-22s %10s  %s" file view source bytes sha256]
-foreach {name view source} $views {
+lappend lines [format "%-20s %-42s %-28s %10s  %s" file view "written by" bytes sha256]
+foreach {name view writer} $views {
   set path $handoff_dir/$name
   if {![file isfile $path]} {
     puts stderr "handoff_manifest: $path is missing"
@@ -46,12 +46,13 @@ foreach {name view source} $views {
     append view ", $voltage V, $temperature C"
   }
   set digest [lindex [exec sha256sum $path] 0]
-  lappend lines [format "%-20s %-42s %-22s %10d  %s" $name $view $source [file size $path] $digest]
+  lappend lines [format "%-20s %-42s %-28s %10d  %s" $name $view $writer [file size $path] $digest]
 }
 
 lappend lines ""
 lappend lines "Notes"
-lappend lines "- The port budgets in the SDC count from the clock arrival at a reference register of the block, which at_mean_arrival from /opt/signoff/sdc.tcl picks."
+lappend lines "- Each SDC stands alone. Its port budgets count from the clock arrival at the register that it names with -reference_pin, the one nearest the mean arrival at SS."
+lappend lines "- Times are in ps and capacitances in fF, the units of the kit's Liberty, and the SDC sets no units of its own."
 lappend lines "- The timing models carry the constraints' derates on every arc, 5% each way, and no clock uncertainty."
 lappend lines "- Figures through the SRAM macros rest on their typical-only views, derated 10% each way, and are estimates."
 
