@@ -125,6 +125,15 @@ Placement and global-route figures come from the router's estimates, extracted f
      - 0
      - 0 (drc passed, 59 of 294 windows)
      - 14,093
+   * - 13
+     - GDS, slack and electrical sign-off, clock check at SS failed
+     - +12.0 (sign-off)
+     - 0.0
+     - +3.1 (sign-off)
+     - 6 (2 after repair)
+     - 0
+     - not run
+     - not kept
 
 Runs 1 to 3 time the functional mode only. Runs 4 and later time both modes at both corners in every stage after the clock tree, and their WNS is the worst of the four.
 The cell area counts standard cells without taps and fill. The macros add 3,853 um2.
@@ -141,6 +150,7 @@ Records:
 - ``r6_global_route_overflow.rst``: run 10, the segment columns moved to the ends of the lanes.
 - ``r7_integration.rst``: run 11, the review fixes with the new floorplan and schedule, and its three sign-off failures.
 - ``r8_signoff_of_record.rst``: run 12, the sign-off of record from a clean checkout.
+- ``r9_allocator_region.rst``: run 13, the allocator's write side held by the north band, which halved the overflow and missed two clock targets.
 
 Pictures of run 12, made by ``make pictures`` (``scripts/layout_pictures.py``):
 
