@@ -75,7 +75,8 @@ Clocks
 
 ``core_clk`` comes from the switch clock tree.
 The chip balances its tree against the insertion delays below, which run 12 gave at each corner (the project's clock check).
-The port budgets count from the mean clock arrival at the block's registers, and the last two columns give the early and late arrival of the register that the timing views take as that reference.
+The port budgets count from the mean clock arrival at the block's registers, and the last two columns give the early and late arrival of the register that the hand-off SDC names as that reference.
+The Liberty views are written by the router, whose timer takes a register a few picoseconds away from it, and the hand-off check holds every port of the views within 10 ps of flat timing.
 
 .. list-table::
    :header-rows: 1

@@ -134,6 +134,15 @@ Placement and global-route figures come from the router's estimates, extracted f
      - 0
      - not run
      - not kept
+   * - 14
+     - whole sign-off, SIGNOFF PASS, release 1.0
+     - +28.7 (sign-off)
+     - 0.0
+     - +3.7 (sign-off, FF)
+     - 12 (5 after repair)
+     - 0
+     - 0 (drc passed, 59 of 294 windows)
+     - 14,093
 
 Runs 1 to 3 time the functional mode only. Runs 4 and later time both modes at both corners in every stage after the clock tree, and their WNS is the worst of the four.
 The cell area counts standard cells without taps and fill. The macros add 3,853 um2.
@@ -151,12 +160,13 @@ Records:
 - ``r7_integration.rst``: run 11, the review fixes with the new floorplan and schedule, and its three sign-off failures.
 - ``r8_signoff_of_record.rst``: run 12, the sign-off of record from a clean checkout.
 - ``r9_allocator_region.rst``: run 13, the allocator's write side held by the north band, which halved the overflow and missed two clock targets.
+- ``r10_release.rst``: run 14, the release run of 1.0 from a clean checkout, the same layout as run 12.
 
-Pictures of run 12, made by ``make pictures`` (``scripts/layout_pictures.py``):
+Pictures of run 14, which are the same files as run 12's, made by ``make pictures`` (``scripts/layout_pictures.py``):
 
 - ``layout.png``: the routed layout, M2 to M7.
 - ``placement_units.png``: the placement coloured by unit, with the macros outlined.
 - ``congestion.png``: the usage of the global route that OpenROAD makes of the final placement, horizontal and vertical layers apart.
 
 .. image:: layout.png
-   :alt: routed layout of run 12
+   :alt: routed layout of run 14
