@@ -353,6 +353,40 @@ A completion that does not match is taken and dropped, and counted once.
    * - the tag is outstanding but ``cpl_in_tag`` differs from the request's destination
      - ``CPL_DROP_SOURCE``
 
+A completion is dropped at the edge that moves it out of the match stage.
+When nothing stalls the completion path, a completion taken at edge ``n`` is dropped at edge ``n+3``.
+A completion to be dropped still leaves the match stage only when the stage behind it can take it, so ``cpl_out_ready`` low can hold a drop back.
+A completion that meets both rows is dropped by the first.
+
+Drop log
+~~~~~~~~
+
+From release 1.1 on, the block keeps a log of the first completion dropped since the log was last cleared.
+It is read in ``CPL_DROP_LOG`` and ``CPL_DROP_ENTRY`` and holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - contents
+   * - valid
+     - 1 once a drop is logged
+   * - reason
+     - 0 for a drop counted in ``CPL_DROP_TAG``, 1 for one counted in ``CPL_DROP_SOURCE``
+   * - tag
+     - the completion's 10-bit tag field ``{T9, T8, Tag[7:0]}`` as it arrived (DW0[23], DW0[19], DW2[15:8]), whatever its kind
+   * - port
+     - the completion's ``cpl_in_tag``
+
+A drop is logged when the log is empty at the edge of the drop, or is cleared at that same edge.
+A logged drop stays until a write to ``CPL_DROP_LOG`` clears the log, so later drops are counted but not logged.
+A clearing write takes effect at one ``core_clk`` edge while its transfer is under way. A write to ``CPL_DROP_LOG`` that is not served leaves the log as it is.
+An empty log reads zero in both words.
+A core reset empties the log. A fabric reset leaves it as it is.
+``CPL_DROP_ENTRY`` holds the whole log in one word, so one read of it cannot mix two drops. A read of ``CPL_DROP_LOG`` followed by one of ``CPL_DROP_ENTRY`` describes one drop only if no clearing write and no core reset came between them.
+
+Release 1.0 has no log. There, ``CPL_DROP_LOG`` and ``CPL_DROP_ENTRY`` are reserved addresses, and ``ID`` reads revision 01.
+
 Completion order and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -370,7 +404,7 @@ The AHB-Lite slave decodes ``ahb_haddr[7:0]``.
 Only 32-bit transfers (``ahb_hsize`` 010) at word addresses are served.
 Every served transfer crosses to ``core_clk`` and back, and takes about eight ``fabric_clk`` cycles with wait states.
 Only ``TAG_DRAIN`` can take longer, while ``cpl_out_ready`` holds the completions that it waits for. No other transfer waits on the datapath.
-Reserved addresses read zero and ignore writes, and writes to ``ID`` and ``TAG_COUNT`` are ignored, all with an OKAY response.
+Reserved addresses read zero and ignore writes, and writes to ``ID``, ``TAG_COUNT`` and ``CPL_DROP_ENTRY`` are ignored, all with an OKAY response.
 
 .. list-table::
    :header-rows: 1
@@ -382,7 +416,7 @@ Reserved addresses read zero and ignore writes, and writes to ``ID`` and ``TAG_C
    * - 0x00
      - ``ID``
      - RO
-     - ``{16'h4E54, 8'h01, NUM_WINDOWS[7:0]}``
+     - ``{16'h4E54, REVISION[7:0], NUM_WINDOWS[7:0]}``, with revision 8'h02 (8'h01 in release 1.0)
    * - 0x08
      - ``TAG_COUNT``
      - RO
@@ -419,10 +453,20 @@ Reserved addresses read zero and ignore writes, and writes to ``ID`` and ``TAG_C
      - ``CPL_DROP_SOURCE``
      - RW
      - count of completions dropped for their source
+   * - 0x58
+     - ``CPL_DROP_LOG``
+     - RW
+     - drop log: [9:0] tag, [16] reason, [31] valid, other bits zero. Any write clears the log
+   * - 0x5C
+     - ``CPL_DROP_ENTRY``
+     - RO
+     - drop log: [15:0] port, [25:16] tag, [26] reason, [31] valid, other bits zero
 
 Counters are 32 bits wide, stop at ``32'hFFFF_FFFF``, and clear on any write.
 A header is counted when it is written into its lane's output buffer, and a completion when it is dropped.
 Several events of one cycle all count.
+A drop at edge ``n`` shows in its counter from edge ``n+3``, so the log can show a drop before its counter does.
+A write that clears the counter at edge ``n+3`` or later removes that drop from it, and one that clears it at edge ``n+2`` or earlier leaves it counted.
 
 Commands
 ~~~~~~~~
@@ -525,7 +569,7 @@ The slave does not serve these transfers:
 
 Each of them ends with the two-cycle ERROR response, which is one cycle with ``ahb_hreadyout`` low and ``ahb_hresp`` ERROR followed by one cycle with ``ahb_hreadyout`` high and ``ahb_hresp`` ERROR.
 Wait states (``ahb_hreadyout`` low, ``ahb_hresp`` OKAY) may come before it.
-The transfer changes no staging word, window, CAM or segment entry, tag state, release target or counter, and ``ahb_hrdata`` carries no data.
+The transfer changes no staging word, window, CAM or segment entry, tag state, release target, counter or drop log, and ``ahb_hrdata`` carries no data.
 
 The next transfer may follow back to back.
 Its address phase is sampled at the edge that ends the ERROR response, so the master can still withdraw it in the second ERROR cycle by driving ``ahb_htrans`` IDLE, as AHB-Lite allows.
@@ -574,6 +618,20 @@ The cases below are the only ones where the outcome depends on the order of two 
      - it is not served
    * - a transfer that starts after a fabric reset while the core still runs the command of an abandoned transfer
      - it waits until that command has ended, and then runs with its own address and data
+   * - a drop at the edge at which a write clears the log
+     - the drop is logged
+   * - drops while a write to ``CPL_DROP_LOG`` is under way
+     - a drop logged before the write's address phase is cleared away. After the write ends, the log holds the first drop at or after the clearing edge, which is one of the drops during the transfer or the first one after it, or is empty if there is none
+   * - a drop while a read of ``CPL_DROP_LOG`` or ``CPL_DROP_ENTRY`` is under way
+     - the read returns the log as it stood at one ``core_clk`` edge during the transfer. A drop before the address phase shows in it if it was logged, and a drop after the transfer ends does not
+   * - two drops in successive cycles
+     - both are counted. If the log was empty, only the first is logged, unless a clearing write takes effect at the edge of the second, which is then logged
+   * - a drop while ``TAG_DRAIN`` runs
+     - it is logged as at any other time, and can be read once the drain has ended
+   * - a core reset while a drop, a clearing write, a read of the log or a ``TAG_DRAIN`` is under way
+     - the log is empty from the third ``core_clk`` edge after the pin falls. A transfer that the core side had not yet answered ends with ERROR, and one that it had answered may end OKAY with the log as it was before the reset. Completions inside are lost and not logged. The first drop after the reset is logged
+   * - a fabric reset while a drop, a clearing write, a read of the log or a ``TAG_DRAIN`` is under way
+     - the log is not disturbed and keeps taking drops. The cut transfer ends with ERROR. A clearing write clears the log once if it had reached the core side, and otherwise not at all
 
 Resets
 ------
@@ -591,7 +649,7 @@ No port takes a transfer while the logic behind it is in reset.
      - effect
    * - ``core_rst_n``
      - 16 ``fabric_clk`` cycles (64 ns, 72 ``core_clk`` cycles)
-     - Every header and completion inside is lost. Windows and CAM are cleared, counters are zero and every tag is quarantined. The ready outputs are low from the second ``core_clk`` edge after the pin falls, the valid outputs from the third, and all stay low until the third edge after the pin rises. The AHB side stays live and serves no transfer while it sees the core in reset. A transfer that was waiting for the core ends with ERROR. Its effect is lost with the reset, except that a ``SEG_WRITE`` may have reached the segment table, which reset does not clear.
+     - Every header and completion inside is lost. Windows and CAM are cleared, counters are zero, the drop log is empty and every tag is quarantined. The ready outputs are low from the second ``core_clk`` edge after the pin falls, the valid outputs from the third, and all stay low until the third edge after the pin rises. The AHB side stays live and serves no transfer while it sees the core in reset. A transfer that was waiting for the core ends with ERROR. Its effect is lost with the reset, except that a ``SEG_WRITE`` may have reached the segment table, which reset does not clear.
    * - ``fabric_rst_n``
      - 4 ``fabric_clk`` cycles (16 ns, 18 ``core_clk`` cycles)
      - The synchronized reset is asserted from the second ``fabric_clk`` edge after the pin falls to the second edge after it rises. While it is asserted the AHB slave serves no transfer, and a transfer that is under way when it asserts also ends with the two-cycle ERROR response. Otherwise ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY. A write that was under way takes effect once if it had already reached the core side, and otherwise not at all, although it ends with ERROR. The first transfer served is one whose address phase is sampled at the third ``fabric_clk`` edge after the pin rises, or later. A command that the core is running is not cut short, and the next transfer waits for it. The datapath and tables are not disturbed. From power-up the slave's state is unknown until its reset has acted, so the first two cycles of the synchronized reset may show an ERROR response, and the slave is idle from its third edge on.

@@ -193,6 +193,30 @@ The undefined data of such a read are never used, so the reverse table has no wr
 We removed the forwarding register that an earlier version of the table kept for this case, with its 64 flops and the multiplexer in the read path into C2.
 Only a stale or wrong-source completion can meet this case, because a real one arrives after its request has left, which is after the entry was written.
 
+Drop log (release 1.1)
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 adds the drop log of *Diuca-NTB interface*, section Drop log, and raises the revision in ``ID`` to 02.
+The 1.0 layout has been handed off and is timed at the chip, so the change is made as an ECO on the 1.0 routed database, with the 1.0 pins, outline and cell placement kept.
+We therefore keep the patch to new registers and the smallest change to existing ones.
+
+* The log stands in ``ntb_cpl_path``, next to C2, where the drop is decided. It is 28 flops (valid, reason, 10-bit tag, 16-bit port) behind one clock gate of their own, whose enable is ``c2_advance`` while the log is empty, or the clear, or the core reset.
+* The tag, port and reason flops take every completion that leaves C2 while the log is empty, dropped or not, from ``c2_hdr``, ``c2_port`` and ``c2_found``. Only the valid flop depends on the match: it takes ``c2_advance`` and not ``c2_match``, and the reset clears it. The match path from the reverse table into C2 is the tightest in the north band, so it reaches one flop and no clock gate enable.
+* The read is masked by the valid flop, so an empty log reads zero whatever the other flops hold.
+* The clear is decoded in ``ntb_cfg_regs`` from the core-side access registers of the crossing, in the cycle that serves the write, as a counter's clear is, and reaches the log in that cycle. A drop at the same edge is logged, because the valid flop then takes the drop. The core reset clears the valid flop and takes priority over both.
+* ``ntb_cfg_regs`` reads the two words from the log in its read decode, so the only existing registers whose next state changes are bits 0 to 26 and 31 of the read data register (``access_read_data``), which include bits 8 and 9 of the revision.
+* Both new paths, the clear and the read, are single-cycle ``core_clk`` paths between the configuration logic and the north band. They have the 820 ps that the period leaves after uncertainty and derate, of which the wire across the die takes about 100 ps, and no exception.
+* The new logic reads nets of release 1.0, among them ``c2_match`` on the match path. Repair may buffer every net that the patch touches, and the ECO's sign-off times the whole layout, old paths included.
+
+The ECO on the 1.0 routed database has these steps, each in one scripted stage:
+
+#. Apply the patch in eco/ (RTL, reference model and bench) to a copy of the sources, and synthesize the copy with the 1.0 synthesis settings.
+#. Compare it with the 1.0 routed netlist by functional signatures, with ports, register outputs and macro outputs as common points. For each new or changed register, the gates of its fan-in cone that have no equal in the 1.0 netlist are copied into the database, and every other cone input is taken from the 1.0 net of the same function. Gates that then drive nothing are removed.
+#. Remove the fill cells, place the new cells near their pins with every 1.0 cell locked, and legalize them into the free sites.
+#. Replace the new flops by scan flops and insert them into the ``core_clk`` chain of the nearest 1.0 flop, after that flop, which changes the scan input of the flop that followed it and lengthens that chain. Clock the new gate from the ungated leaf net that feeds the match stage's clock gate, so it stands at the tree's last level like every other gate, and give it the same two buffer levels that follow that gate.
+#. Buffer the new nets where they are long, repair setup and hold on the new paths only, then route the changed nets incrementally, fill, and write the GDS and the hand-off views.
+#. Prove the ECO netlist equal to the patched RTL, and run the whole sign-off of release 1.1 on it, in its own configuration with the same limits, a frozen table that holds the 1.0 pins, outline and cell placement, and goals for the cells added, moved and removed and the nets rerouted. The scan shift simulation and the shift-mode timing run again on the ECO netlist.
+
 Memories
 --------
 
