@@ -64,3 +64,12 @@ XPROP_SIM = poppy sim -nospecify --no-assert --timescale 1ns/1ps --top xprop_tb 
 # CI calls this first, so a missing tool stops the run before any stage.
 check-tools:
 	@for tool in gatesyn laypnr eqcheck poppy; do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+
+# RELEASE 1.1 ECO
+# The patched copy is synthesized with the same script, and its layout stages
+# run with the same settings in the ECO's own folder.
+ECO_SYNTH = gatesyn tools/synth.tcl $(ECO_SYNTH_DIR) $(TOP) $(SYNTH_THREADS) $(ECO_RTL)
+ECO_LAYOUT = $(subst BUILD_DIR=$(FLOW_DIR),BUILD_DIR=$(ECO_FLOW_DIR),$(LAYOUT))
+ECO_LAYOUT_BIG = $(subst BUILD_DIR=$(FLOW_DIR),BUILD_DIR=$(ECO_FLOW_DIR),$(LAYOUT_BIG))
+ECO_REFERENCE = gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
+                --remove-port scan_out --findings $(ECO_EQ_DIR)/rtl/in/ref.found -o $(ECO_EQ_DIR)/rtl/in/ref.v $(ECO_RTL)
