@@ -26,7 +26,7 @@ STAMP := tclsh scripts/stamp.tcl
 
 include tools/tools.mk
 
-ci: check-tools bench ci-flow equivalence early floorplan-check floorplan-check-selftest
+ci: check-tools bench ci-flow equivalence early floorplan-check floorplan-check-selftest eco-bench
 
 ci-flow: synth floorplan place
 
@@ -228,9 +228,12 @@ model:
 
 # The sign-off's own failures stop nothing here, so the own checks always
 # write their figures, and the target fails when either fails.
-signoff: layout
+# Release 1.0 is built and signed off first, then the ECO of release 1.1 on it.
+signoff: layout eco-handoff eco-equivalence
 	status=0; signoff run signoff/$(BLOCK).toml --out build/signoff/full || status=$$?; \
-	  $(MAKE) own-checks || status=1; exit $$status
+	  $(MAKE) own-checks || status=1; \
+	  signoff run signoff/$(BLOCK)_eco1.toml --out build/signoff/eco1 || status=$$?; \
+	  $(MAKE) eco-own-checks || status=1; exit $$status
 
 # OWN CHECKS
 # Scan shift, four-state reset, clock tree, cell shares and the hand-off views
@@ -270,12 +273,14 @@ $(OWN_DIR)/scan_shift.pass: $(OWN_DIR)/scan_shift.stamp
 	tclsh scripts/check_scan_shift.tcl $(OWN_NETLIST) $(OWN_CHAINS) $(OWN_DIR)
 	touch $@
 
+DESIGN_JSON ?= design.json
+
 $(OWN_DIR)/xprop.stamp: FORCE
-	@$(STAMP) $@ "$(XPROP_SIM_VERSION) $(XPROP_SIM)" design.json $(RTL) $(wildcard models/*.sv) scripts/check_xprop.tcl scripts/check_xprop.sv
+	@$(STAMP) $@ "$(XPROP_SIM_VERSION) $(XPROP_SIM)" $(DESIGN_JSON) $(shell tclsh scripts/design_json.tcl $(DESIGN_JSON) files) $(wildcard models/*.sv) scripts/check_xprop.tcl scripts/check_xprop.sv
 
 $(OWN_DIR)/xprop.pass: $(OWN_DIR)/xprop.stamp
 	rm -f $@
-	XPROP_SIM="$(XPROP_SIM)" tclsh scripts/check_xprop.tcl design.json $(OWN_DIR)
+	XPROP_SIM="$(XPROP_SIM)" tclsh scripts/check_xprop.tcl $(DESIGN_JSON) $(OWN_DIR)
 	touch $@
 
 $(OWN_DIR)/clocks_%.stamp: FORCE
@@ -355,7 +360,7 @@ $(OWN_DIR)/handoff_sdc_%.pass: $(OWN_DIR)/handoff_sdc_%.stamp
 # when the check fails on a figure (exit 1) and names the expected item. A check
 # that cannot run exits 2, and that fails the self-test.
 SELFTEST_DIR := $(OWN_DIR)/selftest
-SELFTESTS := $(addprefix selftest-,scan-shift xprop clocks cells-hold cells-slvt handoff-ports handoff-gds handoff-sdc)
+SELFTESTS := $(addprefix selftest-,scan-shift xprop clocks cells-hold cells-slvt handoff-ports handoff-gds handoff-sdc handoff-changes)
 .PHONY: $(SELFTESTS)
 
 expect_failure = mkdir -p $(SELFTEST_DIR); status=0; $(1) || status=$$?; \
@@ -404,3 +409,157 @@ $(HANDOFF_BAD_DIR)/manifest.txt: $(HANDOFF_DIR)/manifest.txt constraints/func.sd
 
 selftest-handoff-sdc: $(HANDOFF_BAD_DIR)/manifest.txt $(OWN_DIR)/sdc_project_func.txt
 	@$(call expect_failure,MODE=func CORNER=$(SDC_CORNER) HANDOFF_DIR=$(HANDOFF_BAD_DIR) PROJECT_FIGURES=$(OWN_DIR)/sdc_project_func.txt OUT_DIR=$(SELFTEST_DIR)/handoff_sdc $(STA) scripts/check_handoff_sdc.tcl > $(SELFTEST_DIR)/handoff_sdc.log 2>&1,$(SELFTEST_DIR)/handoff_sdc/handoff_sdc_func.txt,^handoff_sdc path diuca_ntb_func.sdc line [0-9]+ /opt/signoff/sdc.tcl outside fail$$)
+
+# RELEASE 1.1 ECO
+# The drop log is added to the routed layout of release 1.0 as an ECO. The
+# patch applies to a copy of the RTL, bench and model. Its netlist is compared
+# with the 1.0 netlist, and the difference goes into the 1.0 database, whose
+# cells all keep their places.
+.PHONY: eco eco-src eco-synth eco-layout eco-handoff eco-equivalence eco-bench eco-signoff eco-own-checks
+
+ECO_PATCH := eco/eco1.patch
+ECO_DIR := build/eco1
+ECO_SRC := $(ECO_DIR)/src
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_FLOW_DIR := $(ECO_DIR)/flow
+ECO_EQ_DIR := $(ECO_DIR)/equivalence
+ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
+ECO_NETLIST := $(ECO_SYNTH_DIR)/$(BLOCK).v
+ECO_DESIGN := $(ECO_SRC)/design.json
+ECO_RTL = $(shell test -f $(ECO_DESIGN) && tclsh scripts/design_json.tcl $(ECO_DESIGN) files)
+ECO_SOURCES := design.json $(RTL) $(wildcard tb/*.sv model/*.sv)
+
+eco: eco-handoff
+
+# Patched copy, with the paths in its design file moved to the copy.
+eco-src: $(ECO_DESIGN)
+
+$(ECO_DIR)/src.stamp: FORCE
+	@$(STAMP) $@ "patch" $(ECO_PATCH) $(ECO_SOURCES)
+
+$(ECO_DESIGN): $(ECO_DIR)/src.stamp
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_SOURCES) $(ECO_SRC)
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --fuzz=0 < $(ECO_PATCH)
+	sed -i -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/|"$(ECO_SRC)/tb/|' -e 's|"model/|"$(ECO_SRC)/model/|' $(ECO_DESIGN)
+
+# Synthesis of the patched copy
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_SYNTH_DIR)/inputs.stamp: $(ECO_DESIGN) FORCE
+	@$(STAMP) $@ "$(SYNTH_VERSION) $(ECO_SYNTH)" $(ECO_DESIGN) $(ECO_RTL) tools/synth.tcl constraints/func.sdc
+
+$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.stamp
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(ECO_SYNTH) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
+	cat $(ECO_SYNTH_DIR)/cell_count.txt
+
+# Functional difference against the routed 1.0 netlist
+ECO_EDITS := $(ECO_DIR)/patch/edits.txt
+ECO_PATCH_REPORT := $(ECO_DIR)/patch/report.txt
+
+$(ECO_DIR)/patch/inputs.stamp: $(ECO_NETLIST) $(FINAL).v FORCE
+	@$(STAMP) $@ "$(LAYOUT_LIBS) $(MACRO_LIBS)" $(ECO_NETLIST) $(FINAL).v scripts/eco_patch.py
+
+$(ECO_EDITS) $(ECO_PATCH_REPORT) &: $(ECO_DIR)/patch/inputs.stamp
+	python3 scripts/eco_patch.py --old $(FINAL).v --new $(ECO_NETLIST) --liberty $(LAYOUT_LIBS) $(MACRO_LIBS) \
+	  --edits $(ECO_EDITS) --report $(ECO_PATCH_REPORT)
+	cat $(ECO_PATCH_REPORT)
+
+# Placement of the new cells, scan, clock and the incremental route
+ECO_ENV = BASE_DIR=$(FLOW_DIR) EDIT_FILE=$(ECO_EDITS) CHAIN_FILE=$(ECO_FLOW_DIR)/scan_chains.txt
+
+eco-layout: $(ECO_FLOW_DIR)/final.def
+
+$(ECO_FLOW_DIR)/place.stamp: $(ECO_EDITS) $(FLOW_DIR)/6_final.odb FORCE
+	@$(STAMP) $@ "$(LAYOUT_VERSION) $(ECO_LAYOUT_BIG)" $(ECO_EDITS) $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/scan_chains.txt $(MODES) eco/eco1_place.tcl
+
+$(ECO_FLOW_DIR)/1_place.odb $(ECO_FLOW_DIR)/scan_chains.txt &: $(ECO_FLOW_DIR)/place.stamp
+	$(ECO_ENV) $(ECO_LAYOUT_BIG) eco/eco1_place.tcl 2>&1 | tee $(ECO_FLOW_DIR)/place.log
+
+$(ECO_FLOW_DIR)/route.stamp: $(ECO_FLOW_DIR)/1_place.odb FORCE
+	@$(STAMP) $@ "$(LAYOUT_VERSION) $(ECO_LAYOUT_BIG)" $(ECO_FLOW_DIR)/1_place.odb $(MODES) eco/eco1_route.tcl
+
+$(ECO_FLOW_DIR)/5_eco.odb: $(ECO_FLOW_DIR)/route.stamp
+	$(ECO_LAYOUT_BIG) eco/eco1_route.tcl 2>&1 | tee $(ECO_FLOW_DIR)/route.log
+
+# Fill, checks, GDS and views are the release 1.0 stages, run in the ECO's folder.
+$(ECO_FLOW_DIR)/finish.stamp: $(ECO_FLOW_DIR)/5_eco.odb FORCE
+	@$(STAMP) $@ "$(LAYOUT_VERSION) $(ECO_LAYOUT)" $(ECO_FLOW_DIR)/5_eco.odb $(MODES) flow/finish.tcl
+
+$(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/final.spef $(ECO_FLOW_DIR)/6_final.odb $(ECO_FLOW_DIR)/$(BLOCK).lef &: $(ECO_FLOW_DIR)/finish.stamp
+	$(ECO_LAYOUT) flow/finish.tcl 2>&1 | tee $(ECO_FLOW_DIR)/finish.log
+
+$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(ECO_FLOW_DIR)/final.def $@ 2>&1 | tee $(ECO_FLOW_DIR)/gds.log
+
+$(ECO_FLOW_DIR)/$(BLOCK)_%.lib: $(ECO_FLOW_DIR)/6_final.odb $(ECO_FLOW_DIR)/final.spef flow/views.tcl tools/views_hook.tcl constraints/func.sdc
+	VIEW_CORNER=$* $(ECO_LAYOUT) flow/views.tcl 2>&1 | tee $(ECO_FLOW_DIR)/views_$*.log
+
+$(ECO_FLOW_DIR)/%.sdc: $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/final.spef constraints/%.sdc flow/handoff_sdc.tcl flow/settings.tcl
+	NETLIST=$(ECO_FLOW_DIR)/final.v SPEF_FILE=$(ECO_FLOW_DIR)/final.spef SDC_FILE=constraints/$*.sdc OUT_FILE=$@ \
+	  $(STA) flow/handoff_sdc.tcl 2>&1 | tee $(ECO_FLOW_DIR)/sdc_$*.log
+
+# Hand-off of release 1.1. The LEF is release 1.0's, since pins and outline
+# are kept, and the list of changes compares each view with release 1.0's.
+ECO_HANDOFF_VIEWS := $(addprefix $(ECO_HANDOFF_DIR)/$(BLOCK),.gds .lef _slow.lib _fast.lib .v .spef _func.sdc _shift.sdc)
+
+eco-handoff: $(ECO_HANDOFF_DIR)/changes.txt
+
+$(ECO_HANDOFF_DIR)/manifest.txt: $(ECO_HANDOFF_VIEWS) scripts/handoff_manifest.tcl
+	tclsh scripts/handoff_manifest.tcl $(ECO_HANDOFF_DIR)
+
+$(ECO_HANDOFF_DIR)/changes.txt: $(ECO_HANDOFF_DIR)/manifest.txt $(HANDOFF_DIR)/manifest.txt $(FLOW_DIR)/$(BLOCK).lef $(ECO_FLOW_DIR)/$(BLOCK).lef scripts/handoff_changes.tcl
+	tclsh scripts/handoff_changes.tcl $(HANDOFF_DIR)/manifest.txt $(ECO_HANDOFF_DIR)/manifest.txt \
+	  $(FLOW_DIR)/$(BLOCK).lef $(ECO_FLOW_DIR)/$(BLOCK).lef $@
+	cat $@
+
+# The own checks of the ECO run in a sub-make whose hand-off folder is this
+# one, where the release 1.0 rules copy the same files.
+ifneq ($(HANDOFF_DIR),$(ECO_HANDOFF_DIR))
+$(ECO_HANDOFF_DIR)/$(BLOCK).gds: $(ECO_FLOW_DIR)/final.gds
+$(ECO_HANDOFF_DIR)/$(BLOCK).lef: $(FLOW_DIR)/$(BLOCK).lef
+$(ECO_HANDOFF_DIR)/$(BLOCK)_slow.lib: $(ECO_FLOW_DIR)/$(BLOCK)_slow.lib
+$(ECO_HANDOFF_DIR)/$(BLOCK)_fast.lib: $(ECO_FLOW_DIR)/$(BLOCK)_fast.lib
+$(ECO_HANDOFF_DIR)/$(BLOCK).v: $(ECO_FLOW_DIR)/final.v
+$(ECO_HANDOFF_DIR)/$(BLOCK).spef: $(ECO_FLOW_DIR)/final.spef
+$(ECO_HANDOFF_DIR)/$(BLOCK)_func.sdc: $(ECO_FLOW_DIR)/func.sdc
+$(ECO_HANDOFF_DIR)/$(BLOCK)_shift.sdc: $(ECO_FLOW_DIR)/shift.sdc
+
+$(ECO_HANDOFF_VIEWS):
+	@mkdir -p $(@D)
+	cp $< $@
+endif
+
+# Equivalence of the ECO netlist with the patched RTL, in two steps as for
+# release 1.0: the patched netlist against the RTL, and the routed ECO netlist
+# against the patched netlist.
+eco-equivalence: $(ECO_NETLIST) $(ECO_FLOW_DIR)/final.v
+	rm -rf $(ECO_EQ_DIR)
+	mkdir -p $(ECO_EQ_DIR)/rtl/in $(ECO_EQ_DIR)/layout/in
+	$(ECO_REFERENCE) 2>&1 | tee $(ECO_EQ_DIR)/reference.log
+	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQ_DIR)/rtl/in/stages
+	tclsh scripts/remove_outputs.tcl $(ECO_NETLIST) $(ECO_EQ_DIR)/rtl/in/net.v scan_out
+	$(EQ_JOB) tools/equivalence_rtl.yaml > $(ECO_EQ_DIR)/rtl/job.yaml
+	cd "$$(realpath $(ECO_EQ_DIR)/rtl)" && $(EQUIVALENCE)
+	tclsh scripts/remove_outputs.tcl $(ECO_NETLIST) $(ECO_EQ_DIR)/layout/in/synth.v scan_out
+	tclsh scripts/remove_outputs.tcl $(ECO_FLOW_DIR)/final.v $(ECO_EQ_DIR)/layout/in/placed.v scan_out
+	$(EQ_JOB) tools/equivalence_layout.yaml > $(ECO_EQ_DIR)/layout/job.yaml
+	cd "$$(realpath $(ECO_EQ_DIR)/layout)" && $(EQUIVALENCE)
+
+# Design and bench checks of the ECO configuration on the patched copy, for CI.
+eco-bench: $(ECO_DESIGN)
+	signoff run signoff/$(BLOCK)_eco1.toml --only lock,design,bench --out build/signoff/eco1_bench
+
+eco-own-checks: eco-handoff
+	$(MAKE) own-checks FLOW_DIR=$(ECO_FLOW_DIR) OWN_DIR=$(ECO_DIR)/own_checks HANDOFF_DIR=$(ECO_HANDOFF_DIR) DESIGN_JSON=$(ECO_DESIGN)
+
+eco-signoff: eco-handoff eco-equivalence
+	status=0; signoff run signoff/$(BLOCK)_eco1.toml --out build/signoff/eco1 || status=$$?; \
+	  $(MAKE) eco-own-checks || status=1; exit $$status
+
+# The list of changes must fail when the abstract of the changed layout is not
+# the LEF that the release keeps: here the LEF with one pin renamed.
+selftest-handoff-changes: $(HANDOFF_BAD_LEF)
+	@$(call expect_failure,tclsh scripts/handoff_changes.tcl $(HANDOFF_DIR)/manifest.txt $(HANDOFF_DIR)/manifest.txt $(HANDOFF_DIR)/$(BLOCK).lef $(HANDOFF_BAD_LEF) $(SELFTEST_DIR)/handoff_changes.txt,$(SELFTEST_DIR)/handoff_changes.txt,differs from release 1.0.s LEF. fail$$)

@@ -6,6 +6,7 @@ Each row below is a case that was worked through and shown to fail, the fix that
 Rows DR-01 to DR-12 come from the review of the plan, and R2-1 to R2-5 from the review of the changes that followed.
 Rows M-1 to M-3 are counterexamples that the protocol models found after the second review, and the first two changed the design.
 Rows DR-13 to DR-16 come from a review by reading of the changes made for the second review (the non-posted credit and its queues, quarantine and ``TAG_DRAIN``, the four-phase handshake, the R2 hold register and the 3DW/4DW rewrite). Each was first run as a directed bench run on the design as it stood, and each failed there.
+Rows DL-1 to DL-16 come from the review of the drop log of release 1.1 before its RTL patch was written. The reviewer had no part in the change and read only the requirements, the interface text and the plan of the change (section Drop log of the specification), and worked the meeting cases through them. DL-1 to DL-9 are faults, DL-10 to DL-16 places where the text allowed two readings. Bench runs of release 1.1 are in the patched bench (``eco/eco1.patch``).
 
 Bench runs are named as in the bench's run list (``+test=NAME``).
 The protocol models are *tag_protocol* and *lane_pipeline*, run by ``make model``.
@@ -140,3 +141,83 @@ Layout runs are numbered as in the table of layout runs.
      - Lane 0 streams reads, and a read of lane 1 released from an ``xbar_ready`` stall wins one grant. The parking head left only with a queued tag, so each header behind the slip parked for two cycles, the lane held eight and ``req_ready_np`` fell, one cycle lost for a slip that the eighth credit was sized for.
      - The parking head also takes a tag granted in the same cycle when R5 holds no posted or error header, so a slip of one cycle leaves the lane at seven. The sizing text in the specification now follows the design as built.
      - Bench run ``np_slip`` (``req_ready_np`` of the streaming lane through a slip, and one tag granted a cycle in total). *lane_pipeline*.
+   * - DL-1
+     - high
+     - The plan clocked the log's gate from the leaf net of the nearest gated register, which is another gate's output. An idle completion path would then pass no clock, so a clearing write, a lone drop and a core reset would not reach the log.
+     - The new gate takes the ungated leaf net that feeds the match stage's gate, at the tree's last level, with the same two buffer levels behind it. Its enable is stated (DL-14).
+     - ECO layout (clock of ``u_cpl.u_log_gate``), own clock check on the ECO layout (insertion and skew). Bench run ``log_unserved`` and ``log_pairs`` (single drops on an idle path, then a clear).
+   * - DL-2
+     - medium
+     - The clear was read as starting from the fabric side's held address, a crossing with no bound.
+     - The clear is decoded from the core-side access registers of the crossing, as a counter's clear, so it is a single-cycle ``core_clk`` path. The specification says so.
+     - ECO sign-off ``crossings``, ``constrained`` and ``slack``.
+   * - DL-3
+     - medium
+     - The log's load tapped ``c2_match``, the end of the reverse-table read into C2, which is the tightest path of the north band, and fed a clock gate enable.
+     - Only the valid flop depends on the match. The other fields load on every completion that leaves C2 while the log is empty, the gate enable holds no match term, and the read is masked by valid. The ECO's sign-off times the old paths too, and repair may buffer every touched net.
+     - ECO sign-off ``slack`` at SS and FF. Bench run ``log_pairs``.
+   * - DL-4
+     - medium
+     - The plan did not say where the RTL, model and bench changes stand, nor name the ECO's own configuration, frozen table and goals.
+     - The patch ``eco/eco1.patch`` holds RTL, model and bench, and make applies it to a copy. ``signoff/diuca_ntb_eco1.toml`` has the same limits, a frozen table and goals.
+     - ``make signoff`` (release 1.0, then the ECO), ``make eco-bench`` in CI.
+   * - DL-5
+     - medium
+     - The lag from a drop to its counter was not given, so neither a bench nor software could relate a counter to the log.
+     - A drop at edge n shows in its counter from edge n+3, and a counter clear at edge n+3 or later removes it.
+     - Bench run ``log_pairs`` (both counters after each pair), ``log_read``.
+   * - DL-6
+     - low
+     - A core reset between a read of 0x58 and one of 0x5C lets the two words describe different drops, with no ERROR seen.
+     - ``CPL_DROP_ENTRY`` at 0x5C holds the whole log in one word, and the interface says when two reads describe one drop.
+     - Bench run ``log_core_reset``.
+   * - DL-7
+     - low
+     - Inserting new flops into a chain changes shift-mode paths, which the proof against the RTL does not see.
+     - The plan names the chain and the insertion point, and the scan shift simulation and shift-mode timing run again on the ECO netlist.
+     - Own scan shift check on the ECO layout, ECO sign-off in shift mode.
+   * - DL-8
+     - low
+     - The routed database is filled, so there are no free sites for new cells.
+     - Fill is removed before the new cells are placed and put back after routing.
+     - ECO layout stage (``check_placement``), ECO sign-off ``placement`` and ``drc``.
+   * - DL-9
+     - low
+     - The plan gave the new paths about 900 ps, more than the period.
+     - The text gives 820 ps after uncertainty and derate, with about 100 ps of wire.
+     - ECO sign-off ``slack``.
+   * - DL-10
+     - low
+     - Whether a write to 0x58 that is not served clears the log.
+     - It does not. The list of what such a transfer leaves unchanged names the drop log.
+     - Bench run ``log_unserved``.
+   * - DL-11
+     - low
+     - Whether a completion to be dropped leaves C2 while the stage behind it is full.
+     - It waits like any completion, so ``cpl_out_ready`` low can hold a drop back.
+     - Bench run ``log_drain`` (a drop held in the match stage).
+   * - DL-12
+     - low
+     - Two drops in successive cycles with the clear at the second edge: only the first, or the second.
+     - The second is logged, since a drop at the clearing edge is logged.
+     - Bench run ``log_clear`` (drops one a cycle across the clearing write).
+   * - DL-13
+     - low
+     - A core reset against a read or clear that the core has already answered: always ERROR, or OKAY.
+     - Either ERROR, or OKAY with the log as it was before the reset.
+     - Bench run ``log_core_reset`` (early and late resets against reads).
+   * - DL-14
+     - low
+     - The gate enable and the empty state were not given.
+     - Enable: ``c2_advance`` while the log is empty, or the clear, or the core reset. The read is masked by valid, so an empty log reads zero.
+     - Four-state reset check on the patched RTL. Bench runs ``log_mixed``, ``log_core_reset``.
+   * - DL-15
+     - low
+     - The reason for a completion that meets both drop rows.
+     - The first row that holds decides, so such a completion counts in ``CPL_DROP_TAG`` with reason 0.
+     - Bench run ``log_pairs`` (kind and T9 drops).
+   * - DL-16
+     - low
+     - When a cut write has reached the core side under a fabric reset is not visible at the ports.
+     - Both outcomes stay allowed, a clear once or not at all, and the bench accepts exactly these.
+     - Bench run ``log_fabric_reset``.

@@ -204,6 +204,12 @@ A completion that repeats the last completion of a request is dropped if it arri
 A later repeat can find the tag handed out again to a request for the same destination, and the block cannot tell it from that request's completion.
 The switch must therefore not send any completion twice.
 
+From release 1.1 on, the block also logs the first dropped completion (``CPL_DROP_LOG`` at 0x58 and ``CPL_DROP_ENTRY`` at 0x5C), and ``ID`` reads revision 02.
+The log names the completion's 10-bit tag field, its ``cpl_in_tag`` and which counter counted it, and keeps it until software writes ``CPL_DROP_LOG``.
+We expect software to read ``CPL_DROP_ENTRY``, which holds the whole log in one word, and then clear the log.
+Drops between that read and the clear are counted but not logged, so software that must account for every drop compares the two counters with the number of logs that it has read.
+Release 1.1 is an ECO on the release 1.0 layout, with the same pins, outline, LEF and cell placement. Its netlist, SPEF, GDS, Liberty and SDC are renewed, and ``changes.txt`` in the hand-off folder lists which.
+
 Resets
 ------
 
