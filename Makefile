@@ -463,7 +463,7 @@ $(ECO_DIR)/patch/inputs.stamp: $(ECO_NETLIST) $(FINAL).v FORCE
 	@$(STAMP) $@ "$(LAYOUT_LIBS) $(MACRO_LIBS)" $(ECO_NETLIST) $(FINAL).v scripts/eco_patch.py
 
 $(ECO_EDITS) $(ECO_PATCH_REPORT) &: $(ECO_DIR)/patch/inputs.stamp
-	python3 scripts/eco_patch.py --old $(FINAL).v --new $(ECO_NETLIST) --liberty $(LAYOUT_LIBS) $(MACRO_LIBS) \
+	PYTHONHASHSEED=0 python3 scripts/eco_patch.py --old $(FINAL).v --new $(ECO_NETLIST) --liberty $(LAYOUT_LIBS) $(MACRO_LIBS) \
 	  --edits $(ECO_EDITS) --report $(ECO_PATCH_REPORT)
 	cat $(ECO_PATCH_REPORT)
 

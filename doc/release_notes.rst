@@ -1,12 +1,33 @@
 Diuca-NTB release notes
 =======================
 
+Release 1.1
+-----------
+
+Release 1.1 adds the dropped-completion log of *Diuca-NTB interface* (section Drop log) and raises the revision in ``ID`` to 02.
+The 1.0 layout was already handed off, so the change is an ECO on the routed database of release 1.0: its pins, their order, the outline, the LEF and the place of every 1.0 cell are kept, which the sign-off's frozen check confirms.
+``make signoff`` builds release 1.0, then the ECO (``eco/``), and signs off both.
+The figures, the run that made them and whether it is signed off are in the README and in ``runs/r11_eco1.rst``.
+
+* ``CPL_DROP_LOG`` (0x58) and ``CPL_DROP_ENTRY`` (0x5C) hold the first dropped completion since the last clear: its reason, 10-bit tag field and ``cpl_in_tag``. A write to ``CPL_DROP_LOG`` clears it, and a core reset empties it.
+* The ECO adds 28 registers, one clock gate and about 330 cells, and removes 230 gates that the change left without a load. Every net of release 1.0 that the new logic reads was proved equal to its function in the patched netlist before it was reused.
+* Netlist, SPEF, GDS, both Liberty views and both SDCs are renewed, and the LEF is release 1.0's. ``changes.txt`` in the hand-off folder lists which views changed and confirms that the abstract of the new layout equals the 1.0 LEF.
+* Eight bench runs cover the log, one for each case where two events meet (*Diuca-NTB design review*, rows DL-1 to DL-16).
+
+Release 1.1 keeps every limitation of release 1.0 below. In addition:
+
+* The bench cannot see the exact edge at which a clearing write or a read takes effect, so it accepts the set of outcomes that the interface allows inside the transfer. A model whose counter or drop edge were a few cycles off would pass it too.
+* The functional patch is the project's own: a comparison by random values, each reused net then proved by Z3, and the whole ECO netlist proved equal to the patched RTL.
+
+Release 1.0
+-----------
+
 Release 1.0 hands over Diuca-NTB as a routed hard block of 136.134 x 204.120 um in ASAP7, built by ``make signoff`` from commit a42f04e (run 14), with the views of *Diuca-NTB integration notes* (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC by mode).
 The whole sign-off of that build ended with SIGNOFF PASS, ``signoff run signoff/diuca_ntb.toml --release`` on the same build passed its release bars as well, and the project's ten own checks passed, so the block is signed off.
 One row of the project's own rules stays open (the global route overflow below). Four attempts have not removed it, and it does not hold the release back.
 
 Contents
---------
+~~~~~~~~
 
 * The datapath of *Diuca-NTB interface*: four request lanes at one header a cycle each, 12 BAR windows, the 256-entry segment table in four SRAM copies, the 32-entry requester-ID CAM, 512 proxy tags with quarantine, and the completion path at one completion a cycle.
 * ``TAG_READ``, which returns a tag's state and reverse entry, and the release target that makes ``TAG_RELEASE`` act only on the request that software read (DR-14).
@@ -17,7 +38,7 @@ Contents
 * A self-checking testbench of twelve entries and 20 runs (100% of lines and branches, with counter saturation excluded), two protocol models, and the project's own checks of scan shift, four-state reset, the clock tree at both corners, cell shares and the hand-off views and SDCs.
 
 Known limitations
------------------
+~~~~~~~~~~~~~~~~~
 
 * The global route of the released layout is over on 5 gcell edges, one track each, before detailed routing (12 after the first route). Detailed routing leaves no marker and sign-off finds no DRC beyond a stock block's, but the project's rule of routing only from a global route without overflow is not met. It is listed in ``signoff/pending``. The best attempt (run 13) halved it but missed the clock insertion and free-list schedule targets.
 * With the kit's Liberty, OpenSTA leaves shift-mode endpoints behind clock gates unconstrained. The integration notes give the Liberty change that a chip's OpenSTA run of shift mode needs.
@@ -28,7 +49,7 @@ Known limitations
 * From power-up the AHB slave is idle only from the third edge of its synchronized reset.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 * The DRC deck ran on 59 of the die's 294 windows, as the sign-off draws them.
 * No LVS deck exists for ASAP7; the sign-off traced the GDS's metal to the cells' pins and extracted no device.
