@@ -143,6 +143,24 @@ Placement and global-route figures come from the router's estimates, extracted f
      - 0
      - 0 (drc passed, 59 of 294 windows)
      - 14,093
+   * - 15
+     - release 1.1 ECO on run 14's layout, whole sign-off with ``--record``: SIGNOFF FAIL (frozen before the removed gates were listed, goal on rerouted nets)
+     - +25.1 (sign-off)
+     - 0.0
+     - +3.3 (sign-off, FF)
+     - as run 14 (incremental route)
+     - 0
+     - 0 (drc passed, 59 of 294 windows)
+     - 14,113
+   * - 16
+     - ``make signoff`` of commit b3f0e5a: release 1.0 and the ECO, the same layouts as runs 14 and 15
+     - +25.1 (sign-off, ECO)
+     - 0.0
+     - +3.3 (sign-off, FF, ECO)
+     - as run 14
+     - 0
+     - 0 (drc passed, 59 of 294 windows)
+     - 14,113
 
 Runs 1 to 3 time the functional mode only. Runs 4 and later time both modes at both corners in every stage after the clock tree, and their WNS is the worst of the four.
 The cell area counts standard cells without taps and fill. The macros add 3,853 um2.
@@ -161,6 +179,7 @@ Records:
 - ``r8_signoff_of_record.rst``: run 12, the sign-off of record from a clean checkout.
 - ``r9_allocator_region.rst``: run 13, the allocator's write side held by the north band, which halved the overflow and missed two clock targets.
 - ``r10_release.rst``: run 14, the release run of 1.0 from a clean checkout, the same layout as run 12.
+- ``r11_eco1.rst``: runs 15 and 16, release 1.1 as an ECO on the 1.0 layout: the patch, the refused reuse, the clock of the new gate, and the goal on rerouted nets.
 
 Pictures of run 14, which are the same files as run 12's, made by ``make pictures`` (``scripts/layout_pictures.py``):
 

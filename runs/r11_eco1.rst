@@ -1,0 +1,110 @@
+Runs 15 and 16: release 1.1, the drop log as an ECO
+===================================================
+
+Release 1.1 adds the dropped-completion log and revision 02 of ``ID`` to the routed layout of release 1.0, as an ECO.
+Run 15 is the working build of commit 7ceadf6 (ECO stages run by ``make eco-handoff`` on the 1.0 build of run 14), with its whole sign-off run once with ``--record``.
+Run 16 is ``make signoff`` in a clean checkout of commit b3f0e5a with an empty build folder. It rebuilt the 1.0 layout of runs 12 and 14 and the ECO layout of run 15 byte for byte (1.0 ``final.def`` c14eb511..., ECO ``final.def`` eed49305..., ECO ``final.v`` b28c9066...).
+
+The patch
+---------
+
+``eco/eco1.patch`` changes four RTL files by 75 lines added and 5 removed (the log in ``ntb_cpl_path``, its clear and read decode in ``ntb_cfg_regs``, the wiring and a package type), and adds the model's log and eight bench runs.
+Synthesis of the patched copy gives 64,905 cells against 64,698 (28 flops more).
+
+The functional patch (``scripts/eco_patch.py``) simulates the routed 1.0 netlist and the patched netlist on the same 16,384 random values of their registers, ports and macro outputs.
+It found 28 changed registers, bits 0 to 26 and 31 of the configuration read data, as the specification expects, 28 new registers and one new clock gate.
+Their fan-in cones were copied where no 1.0 net had the same function: 299 logic cells and 328 nets, reading 472 nets of release 1.0. The gates left without a load, 230 of them, were removed.
+
+The first patch was wrong. The equivalence checker found the ECO netlist unequal to the patched netlist on 23 bits of the read data: two reused 1.0 nets agreed with the new ones on every random value and support but differed where a rarely active decode term was true.
+Since then every reused net is proved equal by Z3 before it is used: 504 nets were proved and 2 refused, and the two cones were copied instead.
+Both equivalence steps then passed (the patched netlist against the patched RTL, and the routed ECO netlist against the patched netlist), and so did sign-off's ``equiv`` and ``rtl``.
+
+Layout
+------
+
+The ECO stages read the 1.0 ``6_final.odb``, remove the fill, apply the edits, place each new cell at the mean of its neighbours (a register at the mean of its D-input drivers) and legalize with every 1.0 cell locked.
+The largest move in legalization was 10.1 um (``u_cpl.log_tag[3]``), and no 1.0 cell moved.
+The 28 new scan flops went into chain 13 after ``u_cpl.c1_hdr[77]``, and the new clock gate takes ``clknet_leaf_43``, the leaf that feeds the match stage's gate, with the same two buffers behind it.
+The first try placed those buffers at the registers' centre and far from the gate, and the gated clock came 145 ps late with a 220 ps slew at the gate's output, so hold at the log flops missed by 39 ps. Gate and buffers now stand together at the registers' centre.
+
+Routing is incremental on the 1.0 routes. Repair may size and buffer only new cells and the nets that the patch touches (25 buffers for slew and capacitance, 11 cells resized).
+After the first detailed route the router's timer showed -82 ps of setup on the read decode that the patch copied, whose OR gate drove 29 loads. One timing round repaired it and routed again (setup +5.3 ps, hold +5.2 ps on the router's figures).
+
+Sign-off
+--------
+
+Run 15's sign-off, with ``--record``, before the frozen table listed the removed gates:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 326 s
+   FAIL  frozen       3 of 4 items passed, 399 s
+           fail placement: 230 changes: _094005_ (removed), _094254_ (removed), _094269_ (removed), _094270_ (removed), _094271_ (removed) and 225 more
+   PASS  slack        36 of 36 items passed, 409 s
+   PASS  rtl          6 of 6 items passed, 563 s
+   PASS  gatesim      24 of 24 items passed, 718 s
+   PASS  mutants      2 of 2 items passed, 834 s
+   PASS  ir           2 of 2 items passed, 1026 s
+   PASS  clocks       13 of 13 items passed, 1883 s
+   FAIL  goals        6 of 7 items passed, 0 s
+           fail nets_rerouted: 3118 (at most 1300)
+   SIGNOFF FAIL diuca_ntb-eco1 (not signed off): 27 passed; failed: frozen, goals; not applicable: antenna, rebuilt, levels, faults, record
+
+The 230 removed gates are now listed in the frozen table with their reason.
+The goal on rerouted nets was set from the patch before the first run (the 1,000 or so nets that the patch adds, removes or touches, and half as many again) and is kept.
+Comparing the routed nets of the two DEFs gives 358 new nets, 230 removed with their gates, 606 touched by the patch and rerouted, and 1,924 untouched neighbours that the detailed router moved, 53 of them clock nets.
+The router moved them while it routed the changed nets in two passes (the first route and the timing round).
+The row stays open in ``signoff/pending``. The next attempt holds every unchanged net as special wiring while the changed nets are routed, and repairs setup before the first detailed route, so that one pass suffices.
+
+Run 16 results are in the README and in the table of runs.
+
+Before and after
+----------------
+
+Sign-off figures of release 1.0 (run 14) and of the ECO (run 15; run 16 rebuilt the same layout).
+Figures through the SRAM macros rest on typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - setup slack, SS (func)
+     - +28.7 ps
+     - +25.1 ps
+   * - hold slack, FF
+     - +3.7 ps
+     - +3.3 ps (shift), +3.7 ps (func)
+   * - IR drop, VDD
+     - 1.28%
+     - 1.28%
+   * - cells placed (taps and fill aside)
+     - 85,655
+     - 85,783
+   * - cells added, removed, moved, resized
+     -
+     - 358, 230, 0, 0
+   * - nets rerouted
+     -
+     - 3,118
+   * - clock insertion, SS and FF
+     - 345.1 ps, 204.0 ps
+     - 345.2 ps, 204.1 ps
+   * - skew among unscheduled flops, SS and FF
+     - 37.7 ps, 26.4 ps
+     - 39.3 ps, 27.7 ps
+   * - worst schedule miss, SS
+     - 13.9 ps (reverse bank 0 read)
+     - 14.0 ps (reverse bank 0 read)
+   * - hold buffers, SLVT
+     - 7.14%, 5.61%
+     - 7.13%, 5.61%
+   * - power, TT
+     - 90.7 mW
+     - 90.8 mW
+   * - router markers, DRC
+     - 0, 0
+     - 0, 0
+
+What was not checked: the bench cannot see the exact edge of a clear or a read (it accepts the allowed set), and no chip-level flow read the 1.1 views.
