@@ -53,8 +53,8 @@ Run 15's sign-off, with ``--record``, before the frozen table listed the removed
 The 230 removed gates are now listed in the frozen table with their reason.
 The goal on rerouted nets was set from the patch before the first run (the 1,000 or so nets that the patch adds, removes or touches, and half as many again) and is kept.
 Comparing the routed nets of the two DEFs gives 358 new nets, 230 removed with their gates, 606 touched by the patch and rerouted, and 1,924 untouched neighbours that the detailed router moved, 53 of them clock nets.
-The router moved them while it routed the changed nets in two passes (the first route and the timing round).
-The row stays open in ``signoff/pending``. The next attempt holds every unchanged net as special wiring while the changed nets are routed, and repairs setup before the first detailed route, so that one pass suffices.
+The router moved them while it routed the changed nets. A trial that repaired setup on the global routes before a single detailed route (+12.0 ps on the router's figures, no timing round needed for setup) moved 1,944 untouched nets, so the second pass is not the cause.
+The row stays open in ``signoff/pending``. The next attempt holds every unchanged net as special wiring in a scratch session while the changed nets are routed, and splices their wiring back into the ECO database.
 
 Run 16 results are in the README and in the table of runs.
 
