@@ -563,3 +563,13 @@ eco-signoff: eco-handoff eco-equivalence
 # the LEF that the release keeps: here the LEF with one pin renamed.
 selftest-handoff-changes: $(HANDOFF_BAD_LEF)
 	@$(call expect_failure,tclsh scripts/handoff_changes.tcl $(HANDOFF_DIR)/manifest.txt $(HANDOFF_DIR)/manifest.txt $(HANDOFF_DIR)/$(BLOCK).lef $(HANDOFF_BAD_LEF) $(SELFTEST_DIR)/handoff_changes.txt,$(SELFTEST_DIR)/handoff_changes.txt,differs from release 1.0.s LEF. fail$$)
+
+# Picture of the cells that the ECO added, over the 1.0 cells, for the run record.
+.PHONY: eco-pictures
+eco-pictures: runs/r11_eco1_cells.png
+
+runs/r11_eco1_cells.png: $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.gds $(FINAL).def scripts/layout_pictures.py flow/settings.tcl constraints/func.sdc
+	mkdir -p $(PICTURE_DIR)/eco1
+	$(PYTHON_EXE) scripts/layout_pictures.py --def $(ECO_FLOW_DIR)/final.def --gds $(ECO_FLOW_DIR)/final.gds --base-def $(FINAL).def \
+	  --out $(PICTURE_DIR)/eco1 --work $(PICTURE_DIR)/eco1/work --threads $(PICTURE_THREADS) 2>&1 | tee $(PICTURE_DIR)/eco1/pictures.log
+	cp $(PICTURE_DIR)/eco1/eco_cells.png $@

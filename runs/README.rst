@@ -179,7 +179,7 @@ Records:
 - ``r8_signoff_of_record.rst``: run 12, the sign-off of record from a clean checkout.
 - ``r9_allocator_region.rst``: run 13, the allocator's write side held by the north band, which halved the overflow and missed two clock targets.
 - ``r10_release.rst``: run 14, the release run of 1.0 from a clean checkout, the same layout as run 12.
-- ``r11_eco1.rst``: runs 15 and 16, release 1.1 as an ECO on the 1.0 layout: the patch, the refused reuse, the clock of the new gate, and the goal on rerouted nets.
+- ``r11_eco1.rst``: runs 15 and 16, release 1.1 as an ECO on the 1.0 layout: the patch, the refused reuse, the clock of the new gate, and the goal on rerouted nets, with ``r11_eco1_cells.png``, the cells that the ECO added (``make eco-pictures``).
 
 Pictures of run 14, which are the same files as run 12's, made by ``make pictures`` (``scripts/layout_pictures.py``):
 

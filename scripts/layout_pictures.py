@@ -21,6 +21,7 @@ parser.add_argument("--gds", default=os.path.join(root, "build/flow/final.gds"))
 parser.add_argument("--out", default=os.path.join(root, "runs"))
 parser.add_argument("--work", default=os.path.join(root, "build/pictures"))
 parser.add_argument("--threads", type=int, default=2)
+parser.add_argument("--base-def", help="layout that an ECO started from; its new cells get a picture of their own")
 args = parser.parse_args()
 
 for path in (args.def_file, args.gds):
@@ -338,6 +339,45 @@ styles = [(unit_layers[index], color) for index, (_, _, color) in enumerate(unit
 styles += [(unit_layers[unit_count], other_color), (ink, 0x000000)]
 area = db.DBox(-4.0, -14.0, legend_x + 62.0, die[3] + 4.0)
 render(layout, top, styles, os.path.join(args.out, "placement_units.png"), 1200, area)
+
+# ECO CELLS
+# Cells that the base layout does not hold are drawn over the others.
+if args.base_def:
+    base_names = set()
+    with open(args.base_def) as file:
+        in_components = False
+        for line in file:
+            if line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                break
+            elif in_components and line.lstrip().startswith("- "):
+                base_names.add(line.split()[1].replace("\\", ""))
+    if not base_names:
+        sys.exit(f"layout_pictures: no cell found in {args.base_def}")
+    is_new = np.array([name not in base_names for name in names])
+
+    layout = db.Layout()
+    layout.dbu = 0.001
+    top = layout.create_cell("eco")
+    ink = layout.layer(1, 0)
+    old_layer = layout.layer(30, 0)
+    new_layer = layout.layer(31, 0)
+    for row in range(len(instances)):
+        if not is_macro[row]:
+            top.shapes(new_layer if is_new[row] else old_layer).insert(to_box(top, *boxes[row]))
+    outline(top, ink, *die, 0.3)
+    macro_outlines(top, ink, 0.5, 2.4)
+    legend_x = die[2] + 8.0
+    legend_y = die[3] - 6.0
+    top.shapes(new_layer).insert(to_box(top, legend_x, legend_y, legend_x + 5.0, legend_y + 4.0))
+    text(top, ink, f"added by the ECO ({int(is_new.sum())})", legend_x + 7.0, legend_y + 0.6, 3.0)
+    top.shapes(old_layer).insert(to_box(top, legend_x, legend_y - 7.0, legend_x + 5.0, legend_y - 3.0))
+    text(top, ink, "base layout", legend_x + 7.0, legend_y - 6.4, 3.0)
+    scale_bar(top, ink, 0.0, -10.0, 20.0, 5.0)
+    area = db.DBox(-4.0, -14.0, legend_x + 62.0, die[3] + 4.0)
+    render(layout, top, [(old_layer, 0xd8d8d8), (new_layer, 0xd00000), (ink, 0x000000)],
+           os.path.join(args.out, "eco_cells.png"), 1200, area)
 
 # CONGESTION PICTURE
 # Each gcell shows usage over capacity of the global route, summed over the
