@@ -109,6 +109,12 @@ Configuration to tables
    * - ``drop_tag``, ``drop_source``
      - completion path to regs
      - a completion was dropped this cycle
+   * - ``drop_log`` (release 1.1)
+     - completion path to regs, *reg*
+     - the drop log: valid, reason, 10-bit tag field, ``cpl_in_tag``. Only valid is meaningful while it is low
+   * - ``drop_log_clear`` (release 1.1)
+     - regs to completion path
+     - a write to ``CPL_DROP_LOG`` is served in this cycle
    * - ``tag_index[8:0]``
      - regs to allocator and completion path, *reg*
      - tag named by ``TAG_READ`` or ``TAG_RELEASE``
