@@ -62,7 +62,29 @@ Comparing the routed nets of the two DEFs gives 358 new nets, 230 removed with t
 The router moved them while it routed the changed nets. A trial that repaired setup on the global routes before a single detailed route (+12.0 ps on the router's figures, no timing round needed for setup) moved 1,944 untouched nets, so the second pass is not the cause.
 The row stays open in ``signoff/pending``. The next attempt holds every unchanged net as special wiring in a scratch session while the changed nets are routed, and splices their wiring back into the ECO database.
 
-Run 16 results are in the README and in the table of runs.
+Run 16, ``make signoff`` in the clean checkout, signed off release 1.0 again (SIGNOFF PASS, 29 passed, ``record`` included, all ten own checks) and then ran the ECO's configuration on the rebuilt ECO layout.
+Its checkout was moved from commit b3f0e5a to 0c50048 after the 1.0 sign-off and before the ECO's, to take run 15's recorded figures and the pending row. Those two commits differ in records and documents only, and nothing was built again.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 107 s
+   PASS  coverage     4 of 4 items passed, 258 s
+   PASS  equiv        6 of 6 items passed, 320 s
+   PASS  crossings    8 of 8 items passed, 328 s
+   PASS  slack        36 of 36 items passed, 348 s
+   PASS  frozen       5 of 5 items passed, 357 s
+   PASS  mutants      2 of 2 items passed, 363 s
+   PASS  rtl          6 of 6 items passed, 583 s
+   PASS  gatesim      24 of 24 items passed, 707 s
+   PASS  drc          3 of 3 items passed, 795 s
+   PASS  ir           2 of 2 items passed, 1069 s
+   PASS  clocks       13 of 13 items passed, 1888 s
+   OPEN  goals        6 of 7 items passed, 0 s
+           fail nets_rerouted: 3118 (at most 1300) [open: ...]
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN diuca_ntb-eco1 (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+
+All ten own checks passed on both layouts of run 16 (103 minutes in all), among them the scan shift through all 16 chains of the ECO netlist (chain 13 now 1,418 flops, no mismatch) and the four-state check of the patched RTL.
 
 Before and after
 ----------------
