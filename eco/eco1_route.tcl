@@ -72,32 +72,235 @@ foreach inst [$block getInsts] {
   }
 }
 
-# INCREMENTAL ROUTE
-# The changed nets lose their wires inside the incremental window, so that the
-# global router takes them up, and nothing else is routed again.
-global_route -start_incremental
+# HELD WIRES
+# The router moves any wire that stands in its way, so every net that keeps
+# its wires is turned into special wiring while the changed nets are routed,
+# and gets its own wires back afterwards. Only the nets named below may move.
+proc wire_shapes {wire} {
+  set shapes {}
+  set shape [odb::dbShape]
+  set itr [odb::dbWireShapeItr]
+  $itr begin $wire
+  while {[$itr next $shape]} {
+    set box [$shape getBox]
+    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$shape isVia]} {
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      lassign [$shape getViaXY] x y
+      lappend shapes [list via $via $x $y [[$via getBottomLayer] getName] [[$via getTopLayer] getName] $rect]
+    } else {
+      set layer [$shape getTechLayer]
+      lappend shapes [list segment $layer [$layer getName] $rect]
+    }
+  }
+  return $shapes
+}
+
+proc unrouted_nets {block} {
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      dict set nets [$net getName] 1
+    }
+  }
+  return $nets
+}
+
+# Wires on M2 within reach of a new pin's centre, on the tracks that cross
+# the pin, would leave it without a way in.
+proc pin_blockers {block to_route} {
+  set tech [[$block getDataBase] getTech]
+  set track_ys [[$block findTrackGrid [$tech findLayer M2]] getGridY]
+  set reach 40
+  set on_track {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [dict exists $to_route [$net getName]] || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    foreach item [wire_shapes [$net getWire]] {
+      if {[lindex $item 0] eq "via"} {
+        if {"M2" ni [lrange $item 4 5]} {
+          continue
+        }
+        lassign [lindex $item 6] x0 y0 x1 y1
+      } else {
+        if {[lindex $item 2] ne "M2"} {
+          continue
+        }
+        lassign [lindex $item 3] x0 y0 x1 y1
+      }
+      dict lappend on_track [expr {($y0 + $y1) / 2}] [list $x0 $x1 [$net getName]]
+    }
+  }
+  set blockers {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED" || [$inst isFixed]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || ![dict exists $to_route [$net getName]]} {
+        continue
+      }
+      set box [$iterm getBBox]
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      foreach y $track_ys {
+        if {$y < [$box yMin] || $y > [$box yMax] || ![dict exists $on_track $y]} {
+          continue
+        }
+        foreach segment [dict get $on_track $y] {
+          lassign $segment x0 x1 name
+          if {$x0 < $centre + $reach && $x1 > $centre - $reach} {
+            dict set blockers $name 1
+          }
+        }
+      }
+    }
+  }
+  return $blockers
+}
+
+proc hold_net {net} {
+  set wire [$net getWire]
+  set special [odb::dbSWire_create $net ROUTED]
+  foreach item [wire_shapes $wire] {
+    if {[lindex $item 0] eq "via"} {
+      lassign $item _ via x y
+      odb::dbSBox_create $special $via $x $y NONE
+    } else {
+      lassign [lindex $item 3] x0 y0 x1 y1
+      odb::dbSBox_create $special [lindex $item 1] $x0 $y0 $x1 $y1 NONE
+    }
+  }
+  $wire detach
+  $net setSpecial
+  return $wire
+}
+
+proc free_net {net wire} {
+  foreach special [$net getSWires] {
+    odb::dbSWire_destroy $special
+  }
+  $net clearSpecial
+  $wire attach $net
+}
+
+# Held nets named by a marker, or with a shape within margin of one, are freed.
+proc free_at_markers {block held report margin} {
+  upvar $held held_wires
+  set handle [open $report]
+  set text [read $handle]
+  close $handle
+  set names {}
+  set boxes {}
+  foreach {_ sources x0 y0 x1 y1} [regexp -all -inline {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    foreach source $sources {
+      if {[string match net:* $source]} {
+        dict set names [string range $source 4 end] 1
+      }
+    }
+    lappend boxes [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] {expr {round($value * 1000)}}]
+  }
+  set freed {}
+  dict for {name wire} $held_wires {
+    set net [$block findNet $name]
+    set hit [dict exists $names $name]
+    if {!$hit && $margin > 0} {
+      foreach special [$net getSWires] {
+        foreach box [$special getWires] {
+          foreach marker $boxes {
+            lassign $marker x0 y0 x1 y1
+            if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+              set hit 1
+              break
+            }
+          }
+          if {$hit} {
+            break
+          }
+        }
+        if {$hit} {
+          break
+        }
+      }
+    }
+    if {$hit} {
+      free_net $net $wire
+      lappend freed $name
+    }
+  }
+  foreach name $freed {
+    dict unset held_wires $name
+  }
+  return $freed
+}
+
+proc marker_count {report} {
+  set handle [open $report]
+  set count [regexp -all -line {^violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# Nets without wires are routed with all other wires held. Rounds of a few
+# router iterations free the held nets at the markers that are left, the
+# named ones first and then those beside the markers.
+proc route_held {block report} {
+  set to_route [unrouted_nets $block]
+  set free [pin_blockers $block $to_route]
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && ![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $free [$net getName]]} {
+      dict set held [$net getName] [hold_net $net]
+    }
+  }
+  puts "held route: [dict size $to_route] nets to route, [dict size $free] free by new pins, [dict size $held] held"
+  set moved [dict keys $free]
+
+  # The held wires block the grid themselves, so no layer is derated.
+  foreach layer {M2 M3 M4 M5 M6 M7} {
+    set_global_routing_layer_adjustment $layer 0.0
+  }
+  global_route -allow_congestion
+
+  set margins {0.0 0.0 0.3 0.3 1.0}
+  for {set round 0} {$round <= [llength $margins]} {incr round} {
+    set last [expr {$round == [llength $margins]}]
+    detailed_route -output_drc $report -verbose 1 -droute_end_iter [expr {$last ? 64 : 6}] -first_nets $moved
+    set count [marker_count $report]
+    puts "held route round $round: $count markers"
+    if {$count == 0 || $last} {
+      break
+    }
+    set freed [free_at_markers $block held $report [lindex $margins $round]]
+    puts "held route round $round: freed [llength $freed] nets"
+    lappend moved {*}$freed
+  }
+
+  dict for {name wire} $held {
+    free_net [$block findNet $name] $wire
+  }
+  return $moved
+}
+
+# ROUTE
+# Repair sizes and buffers the changed nets on placement estimates, and the
+# router then takes them up with every other wire held.
 dict for {name _} $changed_nets {
   set net [$block findNet $name]
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-  } else {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm ne ""} {
-      $iterm disconnect
-      $iterm connect $net
-    }
   }
 }
 estimate_parasitics -placement
 repair_design
 detailed_placement
-global_route -end_incremental
+set movable_nets [route_held $block $build_dir/2_route_drc.rpt]
 
-estimate_parasitics -global_routing
-report_scenes
-
-detailed_route -output_drc $build_dir/2_route_drc.rpt -verbose 1
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::env(EXTRACT_ARGS)
 report_scenes
 # TIMING ECO
@@ -116,7 +319,7 @@ for {set round 1} {$round <= 3} {incr round} {
   repair_design -slew_margin 10
   detailed_placement
   global_route -end_incremental
-  detailed_route -output_drc $build_dir/2_route_drc.rpt -verbose 1
+  lappend movable_nets {*}[route_held $block $build_dir/2_route_drc.rpt]
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::env(EXTRACT_ARGS)
   report_scenes
 }
@@ -127,6 +330,11 @@ dict for {name status} $base_status {
 
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 -through [get_nets [dict keys $changed_nets]]
 report_checks -path_delay min -group_path_count 3 -digits 1 -through [get_nets [dict keys $changed_nets]]
+
+set handle [open $build_dir/eco1_freed_nets.txt w]
+puts $handle [join [lsort -unique $movable_nets] "\n"]
+close $handle
+puts "release 1.0 nets that the router was free to move: [llength [lsort -unique $movable_nets]]"
 
 write_db $build_dir/5_eco.odb
 write_def $build_dir/5_eco.def
