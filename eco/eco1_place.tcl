@@ -228,6 +228,188 @@ foreach inst $new_insts {
   $inst setPlacementStatus PLACED
 }
 
+# ROOM FOR THE NEW WIRES
+# Every wire of release 1.0 stays where it is, so a new cell is worth more
+# where no M2 wire crosses its pins. Each new cell takes the free sites
+# nearby with the fewest M2 wires over it and around it, charged per micron
+# of the move from its start.
+set core [$block getCoreArea]
+set core_x [$core xMin]
+set core_y [$core yMin]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set site_count [expr {([$core xMax] - $core_x) / $site_width}]
+set row_count [expr {([$core yMax] - $core_y) / $row_height}]
+set search_rows 16
+set search_sites 80
+set margin_sites 2
+set area_rows 2
+set area_sites 20
+set density_cost 5.0
+set distance_cost 1.0
+
+# Sites outside every row count as taken.
+set taken {}
+set row_orient {}
+for {set row 0} {$row < $row_count} {incr row} {
+  lappend taken [lrepeat [expr {$site_count + 1}] 0]
+}
+set row_open [lrepeat $row_count {}]
+foreach row_object [$block getRows] {
+  set row [expr {([lindex [$row_object getOrigin] 1] - $core_y) / $row_height}]
+  set first [expr {([lindex [$row_object getOrigin] 0] - $core_x) / $site_width}]
+  lset row_open $row [concat [lindex $row_open $row] [list $first [expr {$first + [$row_object getSiteCount]}]]]
+  dict set row_orient $row [$row_object getOrient]
+}
+
+proc mark {table_name row first last amount} {
+  upvar #0 $table_name table
+  global site_count row_count
+  if {$row < 0 || $row >= $row_count} {
+    return
+  }
+  set first [expr {max(0, $first)}]
+  set last [expr {min($site_count, $last)}]
+  if {$first >= $last} {
+    return
+  }
+  set line [lindex $table $row]
+  lset table $row {}
+  lset line $first [expr {[lindex $line $first] + $amount}]
+  lset line $last [expr {[lindex $line $last] - $amount}]
+  lset table $row $line
+}
+
+for {set row 0} {$row < $row_count} {incr row} {
+  mark taken $row 0 $site_count 1
+  foreach {first last} [lindex $row_open $row] {
+    mark taken $row $first $last -1
+  }
+}
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || [lsearch -exact $new_insts $inst] >= 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  set first [expr {([$box xMin] - $core_x) / $site_width}]
+  set last [expr {([$box xMax] - $core_x + $site_width - 1) / $site_width}]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+    mark taken [expr {($y - $core_y) / $row_height}] $first $last 1
+  }
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  set first [expr {([$box xMin] - $core_x) / $site_width}]
+  set last [expr {([$box xMax] - $core_x + $site_width - 1) / $site_width}]
+  for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+    mark taken [expr {($y - $core_y) / $row_height}] $first $last 1
+  }
+}
+
+# M2 wires of the nets that keep their routes, counted per track and site
+set covered {}
+for {set row 0} {$row < $row_count} {incr row} {
+  lappend covered [lrepeat [expr {$site_count + 1}] 0]
+}
+set shape [odb::dbShape]
+set itr [odb::dbWireShapeItr]
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [dict exists $touched_nets [$net getName]]} {
+    continue
+  }
+  $itr begin $wire
+  while {[$itr next $shape]} {
+    if {[$shape isVia]} {
+      continue
+    }
+    if {[[$shape getTechLayer] getName] ne "M2"} {
+      continue
+    }
+    set box [$shape getBox]
+    set row [expr {(([$box yMin] + [$box yMax]) / 2 - $core_y) / $row_height}]
+    mark covered $row [expr {([$box xMin] - $core_x) / $site_width}] [expr {([$box xMax] - $core_x + $site_width - 1) / $site_width}] 1
+  }
+}
+
+# Running sums turn the marks into counts and the counts into prefix sums.
+proc prefix {line} {
+  set level 0
+  set sum 0
+  set result [list 0]
+  foreach step [lrange $line 0 end-1] {
+    incr level $step
+    incr sum $level
+    lappend result $sum
+  }
+  return $result
+}
+set taken_sum [lmap line $taken {prefix $line}]
+set covered_sum [lmap line $covered {prefix $line}]
+
+proc range_sum {table row first last} {
+  set line [lindex $table $row]
+  return [expr {[lindex $line $last] - [lindex $line $first]}]
+}
+
+set room_moves {}
+foreach inst $new_insts {
+  if {[lsearch -exact $new_gates $inst] >= 0} {
+    continue
+  }
+  set master [$inst getMaster]
+  set width [expr {[$master getWidth] / $site_width}]
+  lassign [dict get $placed [$inst getName]] x y
+  set home_site [expr {int(($x - $core_x) / $site_width - $width / 2.0)}]
+  set home_row [expr {int(($y - $core_y) / $row_height)}]
+  set best_cost 1e30
+  set best {}
+  set reach 1
+  # The window doubles until it holds free sites.
+  while {$best eq {} && $reach <= 8} {
+    for {set row [expr {max(0, $home_row - $reach * $search_rows)}]} {$row <= min($row_count - 1, $home_row + $reach * $search_rows)} {incr row} {
+      set area_first_row [expr {max(0, $row - $area_rows)}]
+      set area_last_row [expr {min($row_count - 1, $row + $area_rows)}]
+      set row_distance [expr {abs($row - $home_row) * $row_height / double($dbu)}]
+      for {set site [expr {max(0, $home_site - $reach * $search_sites)}]} {$site <= min($site_count - $width, $home_site + $reach * $search_sites)} {incr site} {
+        if {[range_sum $taken_sum $row $site [expr {$site + $width}]] > 0} {
+          continue
+        }
+        set distance [expr {$row_distance + abs($site - $home_site) * $site_width / double($dbu)}]
+        if {$distance * $distance_cost >= $best_cost} {
+          continue
+        }
+        set blocked [range_sum $covered_sum $row [expr {max(0, $site - $margin_sites)}] [expr {min($site_count, $site + $width + $margin_sites)}]]
+        set first [expr {max(0, $site - $area_sites)}]
+        set last [expr {min($site_count, $site + $width + $area_sites)}]
+        set crowd 0
+        for {set area_row $area_first_row} {$area_row <= $area_last_row} {incr area_row} {
+          incr crowd [range_sum $covered_sum $area_row $first $last]
+        }
+        set crowd [expr {double($crowd) / (($last - $first) * ($area_last_row - $area_first_row + 1))}]
+        set cost [expr {$blocked + $density_cost * $crowd + $distance_cost * $distance}]
+        if {$cost < $best_cost} {
+          set best_cost $cost
+          set best [list $row $site $distance]
+        }
+      }
+    }
+    set reach [expr {$reach * 2}]
+  }
+  if {$best eq {}} {
+    error "no free sites near the start of [$inst getName]"
+  }
+  lassign $best row site distance
+  $inst setOrient [dict get $row_orient $row]
+  $inst setLocation [expr {$core_x + $site * $site_width}] [expr {$core_y + $row * $row_height}]
+  set box [$inst getBBox]
+  dict set placed [$inst getName] [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  mark taken $row $site [expr {$site + $width}] 1
+  lset taken_sum $row [prefix [lindex $taken $row]]
+  lappend room_moves $distance
+}
+puts [format "room: %d cells moved %.2f um on average" [llength $room_moves] [expr {[tcl::mathop::+ 0.0 {*}$room_moves] / max(1, [llength $room_moves])}]]
+
 # CLOCK
 # The new clock gate takes the leaf clock net of the completion path's match
 # stage gate, so it stands at the same depth of the tree as every other gate.
@@ -302,12 +484,25 @@ foreach gate $new_gates {
 # Scan enable comes from the leaf of the scan-enable tree at the nearest
 # release 1.0 scan flop. The new registers go into the chain of that flop,
 # after it, in the order of their distance from it.
-proc nearest_register {x y} {
+proc feeds_scan_input {inst} {
+  foreach iterm [[[$inst findITerm QN] getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# An anchor must drive the next scan input itself, not through a hold buffer.
+proc nearest_register {x y {anchor 0}} {
   global block base_status
   set best NULL
   set best_distance 1e30
   foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]] || ![dict exists $base_status [$inst getName]]} {
+      continue
+    }
+    if {$anchor && ![feeds_scan_input $inst]} {
       continue
     }
     lassign [centre_of $inst] inst_x inst_y
@@ -336,7 +531,7 @@ if {[llength $new_registers] > 0} {
     set x [expr {$x + $inst_x}]
     set y [expr {$y + $inst_y}]
   }
-  set anchor [nearest_register [expr {$x / [llength $new_registers]}] [expr {$y / [llength $new_registers]}]]
+  set anchor [nearest_register [expr {$x / [llength $new_registers]}] [expr {$y / [llength $new_registers]}] 1]
   lassign [centre_of $anchor] anchor_x anchor_y
   set order [lsort -real -index 1 [lmap inst $new_registers {
     lassign [centre_of $inst] inst_x inst_y
