@@ -458,9 +458,20 @@ foreach gate $new_gates {
     $iterm disconnect
     $iterm connect $level_net
   }
-  # The gate and its first buffer stand together at the centre of the
-  # registers that they clock, and the leaf buffer beside them, as behind the
-  # reference gate, so that no long wire slows the gated clock.
+  # The gate and its first buffer stand beside the leaf buffer that drives
+  # their clock, so the leaf net and the release 1.0 gates on it see only a
+  # short stub. The first buffer drives the wire to the last one, which stands
+  # at the centre of the registers that it clocks.
+  set leaf_driver NULL
+  foreach iterm [$leaf_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf_driver [$iterm getInst]
+    }
+  }
+  if {$leaf_driver eq "NULL"} {
+    error "clock net [$leaf_net getName] has no driver"
+  }
+  lassign [centre_of $leaf_driver] driver_x driver_y
   set x 0.0
   set y 0.0
   foreach iterm $sinks {
@@ -470,14 +481,24 @@ foreach gate $new_gates {
   }
   set x [expr {int($x / [llength $sinks])}]
   set y [expr {int($y / [llength $sinks])}]
-  $gate setLocation $x $y
-  dict set placed [$gate getName] [list $x $y]
-  for {set level 0} {$level < [llength $clock_buffers]} {incr level} {
-    set buffer [find_inst "[$gate getName]_clock_$level"]
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    dict set placed [$buffer getName] [list $x $y]
+  set last [expr {[llength $clock_buffers] - 1}]
+  set cells [list $gate]
+  for {set level 0} {$level <= $last} {incr level} {
+    lappend cells [find_inst "[$gate getName]_clock_$level"]
   }
+  foreach cell $cells {
+    if {$cell eq [lindex $cells end]} {
+      set cell_x $x
+      set cell_y $y
+    } else {
+      set cell_x [expr {int($driver_x)}]
+      set cell_y [expr {int($driver_y)}]
+    }
+    $cell setLocation $cell_x $cell_y
+    $cell setPlacementStatus PLACED
+    dict set placed [$cell getName] [list $cell_x $cell_y]
+  }
+  puts [format "clock: [$gate getName] beside [$leaf_driver getName], last buffer %.1f um away" [expr {(abs($x - $driver_x) + abs($y - $driver_y)) / $dbu}]]
 }
 
 # SCAN
