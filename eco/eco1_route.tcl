@@ -245,6 +245,42 @@ proc marker_count {report} {
   return $count
 }
 
+# Held wires lose the clock tree's routing rule, and new wires packed beside
+# the trunk slowed the tree by 10 ps. Long trunk wires on M4 to M7 of a net
+# with the rule are therefore widened on both sides by the rule's extra
+# spacing while the other nets are routed.
+proc guard_clock_wires {block} {
+  set count 0
+  foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {[$net getSigType] ne "CLOCK" || ![$net isSpecial] || $rule eq "NULL"} {
+      continue
+    }
+    foreach special [$net getSWires] {
+      foreach box [$special getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        set layer [$box getTechLayer]
+        if {[$layer getName] ni {M4 M5 M6 M7}} {
+          continue
+        }
+        set bloat [expr {[[$rule getLayerRule $layer] getSpacing] - [$layer getSpacing]}]
+        if {$bloat <= 0 || max([$box getDX], [$box getDY]) < 4 * [$layer getPitch]} {
+          continue
+        }
+        if {[$box getDX] > [$box getDY]} {
+          odb::dbSBox_create $special $layer [$box xMin] [expr {[$box yMin] - $bloat}] [$box xMax] [expr {[$box yMax] + $bloat}] NONE
+        } else {
+          odb::dbSBox_create $special $layer [expr {[$box xMin] - $bloat}] [$box yMin] [expr {[$box xMax] + $bloat}] [$box yMax] NONE
+        }
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
 # Nets without wires are routed with all other wires held. Rounds of a few
 # router iterations free the held nets at the markers that are left, the
 # named ones first and then those beside the markers.
@@ -257,7 +293,8 @@ proc route_held {block report} {
       dict set held [$net getName] [hold_net $net]
     }
   }
-  puts "held route: [dict size $to_route] nets to route, [dict size $free] free by new pins, [dict size $held] held"
+  set guards [guard_clock_wires $block]
+  puts "held route: [dict size $to_route] nets to route, [dict size $free] free by new pins, [dict size $held] held, $guards clock wires widened"
   set moved [dict keys $free]
 
   # The held wires block the grid themselves, so no layer is derated.
