@@ -212,9 +212,9 @@ The ECO on the 1.0 routed database has these steps, each in one scripted stage:
 
 #. Apply the patch in eco/ (RTL, reference model and bench) to a copy of the sources, and synthesize the copy with the 1.0 synthesis settings.
 #. Compare it with the 1.0 routed netlist by functional signatures, with ports, register outputs and macro outputs as common points. For each new or changed register, the gates of its fan-in cone that have no equal in the 1.0 netlist are copied into the database, and every other cone input is taken from the 1.0 net of the same function. Gates that then drive nothing are removed.
-#. Remove the fill cells, place the new cells near their pins with every 1.0 cell locked, and legalize them into the free sites.
+#. Remove the fill cells and place each new cell near its pins with every 1.0 cell locked. It takes the free sites, within a few microns of the mean of its neighbours, where the fewest 1.0 M2 wires cross the cell and its surroundings, so that its pins can be reached without moving a 1.0 wire.
 #. Replace the new flops by scan flops and insert them into the ``core_clk`` chain of the nearest 1.0 flop, after that flop, which changes the scan input of the flop that followed it and lengthens that chain. Clock the new gate from the ungated leaf net that feeds the match stage's clock gate, so it stands at the tree's last level like every other gate, and give it the same two buffer levels that follow that gate.
-#. Buffer the new nets where they are long, repair setup and hold on the new paths only, then route the changed nets incrementally, fill, and write the GDS and the hand-off views.
+#. Buffer the new nets where they are long, repair setup and hold on the new paths only, then route the changed nets incrementally, fill, and write the GDS and the hand-off views. While the changed nets are routed, every other net is held as special wiring, so the router can move only the few 1.0 nets that cross a new pin's M2 tracks or that it names at a remaining violation. The held nets then get their own wires back unchanged.
 #. Prove the ECO netlist equal to the patched RTL, and run the whole sign-off of release 1.1 on it, in its own configuration with the same limits, a frozen table that holds the 1.0 pins, outline and cell placement, and goals for the cells added, moved and removed and the nets rerouted. The scan shift simulation and the shift-mode timing run again on the ECO netlist.
 
 Memories
