@@ -18,6 +18,7 @@ Release 1.1 keeps every limitation of release 1.0 below. In addition:
 
 * The bench cannot see the exact edge at which a clearing write or a read takes effect, so it accepts the set of outcomes that the interface allows inside the transfer. A model whose counter or drop edge were a few cycles off would pass it too.
 * The functional patch is the project's own: a comparison by random values, each reused net then proved by Z3, and the whole ECO netlist proved equal to the patched RTL.
+* The ECO moves 144 wires of release 1.0 that the patch does not touch, beside the 610 nets that it touches, so 1,351 nets differ from the 1.0 routing against the goal of 1,300 set from the patch. The new wires keep the clock tree's spacing, so its insertion delay and schedule stay where release 1.0 had them. Release 1.1 is not signed off while that goal is missed.
 
 Release 1.0
 -----------

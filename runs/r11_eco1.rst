@@ -1,9 +1,10 @@
-Runs 15 and 16: release 1.1, the drop log as an ECO
-===================================================
+Runs 15 to 18: release 1.1, the drop log as an ECO
+==================================================
 
 Release 1.1 adds the dropped-completion log and revision 02 of ``ID`` to the routed layout of release 1.0, as an ECO.
 Run 15 is the working build of commit 7ceadf6 (ECO stages run by ``make eco-handoff`` on the 1.0 build of run 14), with its whole sign-off run once with ``--record``.
 Run 16 is ``make signoff`` in a clean checkout of commit b3f0e5a with an empty build folder. It rebuilt the 1.0 layout of runs 12 and 14 and the ECO layout of run 15 byte for byte (1.0 ``final.def`` c14eb511..., ECO ``final.def`` eed49305..., ECO ``final.v`` b28c9066...).
+Runs 17 and 18 change the ECO's placement and route to keep the 1.0 wires where they are (section Rerouted nets). Run 18 is ``make signoff`` in a clean checkout of commit a5b7826 with an empty build folder.
 
 The patch
 ---------
@@ -23,6 +24,7 @@ Layout
 ------
 
 The ECO stages read the 1.0 ``6_final.odb``, remove the fill, apply the edits, place each new cell at the mean of its neighbours (a register at the mean of its D-input drivers) and legalize with every 1.0 cell locked.
+This paragraph and the next two describe runs 15 and 16. Runs 17 and 18 then move each new cell to nearby free sites and route with the 1.0 wires held (section Rerouted nets).
 The largest move in legalization was 10.1 um (``u_cpl.log_tag[3]``), and no 1.0 cell moved.
 The 28 new scan flops went into chain 13 after ``u_cpl.c1_hdr[77]``, and the new clock gate takes ``clknet_leaf_43``, the leaf that feeds the match stage's gate, with the same two buffers behind it.
 The first try placed those buffers at the registers' centre and far from the gate, and the gated clock came 145 ps late with a 220 ps slew at the gate's output, so hold at the log flops missed by 39 ps. Gate and buffers now stand together at the registers' centre.
@@ -85,6 +87,42 @@ Its checkout was moved from commit b3f0e5a to 0c50048 after the 1.0 sign-off and
    SIGNOFF OPEN diuca_ntb-eco1 (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
 
 All ten own checks passed on both layouts of run 16 (103 minutes in all), among them the scan shift through all 16 chains of the ECO netlist (chain 13 now 1,418 flops, no mismatch) and the four-state check of the patched RTL.
+
+Rerouted nets
+-------------
+
+Run 15 missed the goal on rerouted nets because the detailed router moves any 1.0 wire that lies where a new wire must go.
+Runs 17 and 18 were built on this machine's rebuild of release 1.0, which came out byte for byte as run 14's (``final.def`` SHA-256 c14eb511...).
+Two changes went into the ECO stages for run 17:
+
+- The route holds every net that keeps its wires as special wiring while the changed nets are routed, and the held nets get their own wires back afterwards, unchanged. Global route runs without layer derates, since the held wires block the grid themselves. The router may move only the 1.0 nets whose M2 wires cross a new pin's tracks within 40 nm of it, and the nets that it names at markers left after six iterations. With every net held, 82 new pins had no access and the router stopped.
+- The placement moves each new cell from the mean of its neighbours to the free sites within about 4 um where the fewest kept M2 wires cross the cell and the area around it, at a cost of one blocked site for each micron of the move (3.4 um on average). At the mean of their neighbours, the new pins were blocked by 359 nets, and here by 83.
+
+Run 17 (commit b5691fc, working build) rerouted 1,251 nets: 367 new, 230 removed, 609 touched and 45 untouched neighbours.
+Its sign-off passed every check, the goal included, but the own clock check at SS failed on two targets of the requirements:
+
+.. code-block:: text
+
+   clocks core_clk insertion_ps 354.7 limit 350 fail at u_lane[3].u_seg.u_ram/clk
+   clocks schedule free_list pins 1024 offset_ps -6.9 to 18.1 table 0 tolerance 15 miss_ps 18.1 fail
+
+The extracted clock nets showed two causes.
+Held as special wiring, the trunk lost the tree's routing rule of double spacing, so the router packed new wires beside it, and the roots of the gated trees gained 3 to 5 fF each (about 10%).
+The leaf net that feeds the match stage's gate (``clknet_leaf_43``) was routed again out to the new gate 30 um away and grew from 7.7 to 12.3 fF, which made the free-list flops behind it 4 to 5 ps later.
+
+Run 18 widens the held trunk wires of the nets with the tree's rule, on M4 to M7, by the rule's extra spacing on both sides while the other nets are routed, and places the new gate and its first buffer beside the leaf buffer, so the leaf net gets only a short stub.
+Insertion went back to 345.1 ps and the free-list flops to 14.9 ps after the mean.
+The widened wires meet held wires in about 1,900 places at each of the four routes, and the router frees the 700 or so nets named there. Of those, 144 came out changed, so run 18 reroutes 1,351 nets (367 new, 230 removed, 610 touched, 144 untouched neighbours) against the goal of 1,300. Among the neighbours are 29 clock nets, most of them trunk nets that were freed at the markers of their own widened wires, and the router routed them again with the tree's rule.
+
+These trials did not help and were not kept (on run 17's placement unless stated):
+
+- freeing one blocked track for each new pin in place of every blocker: 504 markers, not converging;
+- repairing setup on placement estimates before the first route: -75.9 ps after the route and -17.9 ps after three timing rounds, on the router's figures;
+- leaving the nets with the tree's rule as ordinary nets for the router: 1,275 nets and insertion 345.4 ps, but the free list 16.7 ps after the mean (with run 18's gate placement, 1,356 nets and 15.0 ps);
+- the trunk kept clear by obstructions, or by strips cut where the next track was free: the router's checker then read 165,000 and 235,000 markers;
+- returning a widened wire to its width at a marker in place of freeing the net there: every widened wire met a marker, which gives back run 17's route.
+
+The goal on rerouted nets stays open in ``signoff/pending`` with run 18's figure. Three different attempts missed it: the incremental route on the 1.0 wires (run 15, 3,118), the held route with the placement by free tracks (run 17, 1,251, which missed two clock targets), and the held route with the widened trunk (run 18, 1,351). Release 1.1 goes on from run 18, the best layout that meets the targets of the requirements.
 
 Before and after
 ----------------
