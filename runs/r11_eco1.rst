@@ -29,10 +29,10 @@ The largest move in legalization was 10.1 um (``u_cpl.log_tag[3]``), and no 1.0 
 The 28 new scan flops went into chain 13 after ``u_cpl.c1_hdr[77]``, and the new clock gate takes ``clknet_leaf_43``, the leaf that feeds the match stage's gate, with the same two buffers behind it.
 The first try placed those buffers at the registers' centre and far from the gate, and the gated clock came 145 ps late with a 220 ps slew at the gate's output, so hold at the log flops missed by 39 ps. Gate and buffers now stand together at the registers' centre.
 
-The added cells, drawn by ``make eco-pictures`` over the 1.0 cells: the log's registers and gate stand by the completion path's match stage in the north band, between reverse banks 0 and 1, and the copied read decode by the configuration logic in the middle of the die.
+The added cells of run 18, drawn by ``make eco-pictures`` over the 1.0 cells: the log's registers and gate stand by the completion path's match stage in the north band, between reverse banks 0 and 1, and the copied read decode by the configuration logic in the middle of the die.
 
 .. image:: r11_eco1_cells.png
-   :alt: cells added by the ECO, run 15
+   :alt: cells added by the ECO, run 18
    :width: 400
 
 Routing is incremental on the 1.0 routes. Repair may size and buffer only new cells and the nets that the patch touches (25 buffers for slew and capacitance, 11 cells resized).
