@@ -161,6 +161,24 @@ Placement and global-route figures come from the router's estimates, extracted f
      - 0
      - 0 (drc passed, 59 of 294 windows)
      - 14,113
+   * - 17
+     - release 1.1 ECO with the 1.0 wires held and new cells on free tracks, whole sign-off: every check passed, own clock check failed (insertion 354.7 ps, free list 18.1 ps off its entry)
+     - +24.1 (sign-off, ECO)
+     - 0.0
+     - +3.2 (sign-off, FF, ECO)
+     - as run 14
+     - 0
+     - 0 (drc passed, 59 of 294 windows)
+     - 14,114
+   * - 18
+     - ``make signoff`` of commit a5b7826: release 1.0 and the ECO with the held clock trunk widened, SIGNOFF PASS and SIGNOFF OPEN on the rerouted-net goal
+     - +17.9 (sign-off, ECO)
+     - 0.0
+     - +3.7 (sign-off, FF, ECO)
+     - as run 14
+     - 0
+     - 0 (drc passed, 59 of 294 windows)
+     - 14,114
 
 Runs 1 to 3 time the functional mode only. Runs 4 and later time both modes at both corners in every stage after the clock tree, and their WNS is the worst of the four.
 The cell area counts standard cells without taps and fill. The macros add 3,853 um2.
@@ -179,7 +197,7 @@ Records:
 - ``r8_signoff_of_record.rst``: run 12, the sign-off of record from a clean checkout.
 - ``r9_allocator_region.rst``: run 13, the allocator's write side held by the north band, which halved the overflow and missed two clock targets.
 - ``r10_release.rst``: run 14, the release run of 1.0 from a clean checkout, the same layout as run 12.
-- ``r11_eco1.rst``: runs 15 and 16, release 1.1 as an ECO on the 1.0 layout: the patch, the refused reuse, the clock of the new gate, and the goal on rerouted nets, with ``r11_eco1_cells.png``, the cells that the ECO added (``make eco-pictures``).
+- ``r11_eco1.rst``: runs 15 to 18, release 1.1 as an ECO on the 1.0 layout: the patch, the refused reuse, the clock of the new gate, and the goal on rerouted nets with the held route of runs 17 and 18, with ``r11_eco1_cells.png``, the cells that the ECO added (``make eco-pictures``).
 
 Pictures of run 14, which are the same files as run 12's, made by ``make pictures`` (``scripts/layout_pictures.py``):
 

@@ -86,6 +86,8 @@ Its checkout was moved from commit b3f0e5a to 0c50048 after the 1.0 sign-off and
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF OPEN diuca_ntb-eco1 (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
 
+Run 18's own checks of the ECO layout were still running at hand-in. On the working build of commit a5b7826, whose ECO ``final.def``, ``final.v`` and ``final.spef`` are the same files, all ten passed, among them the clock check at SS (insertion 345.1 ps, free list 14.9 ps after the mean) and at FF (204.0 ps, 12.0 ps), and the scan shift through all 16 chains.
+
 All ten own checks passed on both layouts of run 16 (103 minutes in all), among them the scan shift through all 16 chains of the ECO netlist (chain 13 now 1,418 flops, no mismatch) and the four-state check of the patched RTL.
 
 Rerouted nets
@@ -124,10 +126,28 @@ These trials did not help and were not kept (on run 17's placement unless stated
 
 The goal on rerouted nets stays open in ``signoff/pending`` with run 18's figure. Three different attempts missed it: the incremental route on the 1.0 wires (run 15, 3,118), the held route with the placement by free tracks (run 17, 1,251, which missed two clock targets), and the held route with the widened trunk (run 18, 1,351). Release 1.1 goes on from run 18, the best layout that meets the targets of the requirements.
 
+Run 18, ``make signoff`` in a clean checkout of commit a5b7826 with an empty build folder, rebuilt release 1.0 byte for byte (``final.def`` c14eb511...) and signed it off again (SIGNOFF PASS, 29 passed, all ten own checks), and built the ECO layout of the working build byte for byte (``final.def`` a2577ed5..., ``final.v`` fd2e3e51...).
+Its checkout was moved from commit a5b7826 to bf79496 after the 1.0 sign-off and before the ECO's, to take the pending row with run 18's figure. The commits between differ in records and documents only, and nothing was built again.
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 470 s
+   PASS  slack        36 of 36 items passed, 548 s
+   PASS  frozen       5 of 5 items passed, 593 s
+   PASS  rtl          6 of 6 items passed, 980 s
+   PASS  drc          3 of 3 items passed, 1161 s
+   PASS  ir           2 of 2 items passed, 1414 s
+   PASS  clocks       13 of 13 items passed, 2782 s
+   PASS  sdc          22 of 22 items passed, 2784 s
+   OPEN  goals        6 of 7 items passed, 0 s
+           fail nets_rerouted: 1351 (at most 1300) [open: ...]
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF OPEN diuca_ntb-eco1 (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
+
 Before and after
 ----------------
 
-Sign-off figures of release 1.0 (run 14) and of the ECO (run 15; run 16 rebuilt the same layout).
+Sign-off figures of release 1.0 (run 14), of the first ECO layout (run 15; run 16 rebuilt it) and of release 1.1 (run 18).
 Figures through the SRAM macros rest on typical-only views and are estimates.
 
 .. list-table::
@@ -135,41 +155,54 @@ Figures through the SRAM macros rest on typical-only views and are estimates.
 
    * - figure
      - release 1.0
-     - release 1.1
+     - run 15
+     - run 18
    * - setup slack, SS (func)
      - +28.7 ps
      - +25.1 ps
+     - +17.9 ps
    * - hold slack, FF
      - +3.7 ps
      - +3.3 ps (shift), +3.7 ps (func)
+     - +3.7 ps (func and shift)
    * - IR drop, VDD
+     - 1.28%
      - 1.28%
      - 1.28%
    * - cells placed (taps and fill aside)
      - 85,655
      - 85,783
+     - 85,792
    * - cells added, removed, moved, resized
      -
      - 358, 230, 0, 0
-   * - nets rerouted
+     - 367, 230, 0, 0
+   * - nets rerouted (untouched neighbours among them)
      -
-     - 3,118
+     - 3,118 (1,924)
+     - 1,351 (144)
    * - clock insertion, SS and FF
      - 345.1 ps, 204.0 ps
      - 345.2 ps, 204.1 ps
+     - 345.1 ps, 204.0 ps
    * - skew among unscheduled flops, SS and FF
      - 37.7 ps, 26.4 ps
      - 39.3 ps, 27.7 ps
+     - 41.8 ps, 26.9 ps
    * - worst schedule miss, SS
      - 13.9 ps (reverse bank 0 read)
      - 14.0 ps (reverse bank 0 read)
+     - 14.9 ps (free list)
    * - hold buffers, SLVT
      - 7.14%, 5.61%
      - 7.13%, 5.61%
+     - 7.13%, 5.64%
    * - power, TT
      - 90.7 mW
      - 90.8 mW
+     - 90.8 mW
    * - router markers, DRC
+     - 0, 0
      - 0, 0
      - 0, 0
 
