@@ -26,7 +26,7 @@ STAMP := tclsh scripts/stamp.tcl
 
 include tools/tools.mk
 
-ci: check-tools bench ci-flow equivalence early floorplan-check floorplan-check-selftest eco-bench
+ci: check-tools bench ci-flow equivalence early floorplan-check floorplan-check-selftest eco-bench eco-patch-selftest
 
 ci-flow: synth floorplan place
 
@@ -547,6 +547,22 @@ eco-equivalence: $(ECO_NETLIST) $(ECO_FLOW_DIR)/final.v
 	tclsh scripts/remove_outputs.tcl $(ECO_FLOW_DIR)/final.v $(ECO_EQ_DIR)/layout/in/placed.v scan_out
 	$(EQ_JOB) tools/equivalence_layout.yaml > $(ECO_EQ_DIR)/layout/job.yaml
 	cd "$$(realpath $(ECO_EQ_DIR)/layout)" && $(EQUIVALENCE)
+
+# The functional patch keeps a register's 1.0 cone where the RTL names terms
+# for it, once the solver proves the terms right. On a wrong term it must
+# refuse them and rebuild the register whole.
+.PHONY: eco-patch-selftest
+ECO_SELFTEST_LIBS = $(foreach family,AO INVBUF SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_LVT_SS_nldm_*.lib*))
+
+eco-patch-selftest:
+	mkdir -p build/eco_patch_selftest
+	for case in good bad; do \
+	  python3 scripts/eco_patch.py --old tests/cases/eco_terms_old.v --new tests/cases/eco_terms_new_$$case.v \
+	    --liberty $(ECO_SELFTEST_LIBS) --edits build/eco_patch_selftest/$$case.txt --report build/eco_patch_selftest/$$case.rpt || exit 1; \
+	done
+	grep -qx 'registers_with_terms 1' build/eco_patch_selftest/good.rpt
+	grep -qx 'registers_with_terms_refused 1' build/eco_patch_selftest/bad.rpt
+	@echo "selftest: the patch kept the cone on a right term and refused a wrong one"
 
 # Design and bench checks of the ECO configuration on the patched copy, for CI.
 eco-bench: $(ECO_DESIGN)

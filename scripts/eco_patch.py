@@ -6,6 +6,13 @@ Both netlists are simulated on the same random values of their common points
 macro input and output port of the new netlist is then rebuilt in the routed
 netlist from the gates of its fan-in cone that have no equal there. Gates that
 the patch leaves without a load are removed.
+
+Where the changed RTL names terms for a register, as the kept nets
+REGISTER_eco_set and REGISTER_eco_clear (bit by bit for a vector), the
+register keeps its release 1.0 cone instead: its D pin takes
+(old D and not clear) or set, with the cones of the two terms rebuilt as
+above. The solver proves each such register's next state equal to that of the
+new netlist, and a register whose proof fails is rebuilt whole.
 """
 
 import argparse
@@ -533,6 +540,46 @@ def prove(pairs, old, new, work):
     return {pair for pair, answer in zip(pairs, answers) if answer == "sat"}
 
 
+def enable_nets(model, instance, clock_pin="CLK"):
+    """Enable nets of the clock gates in front of a register."""
+    _, gates = clock_enable(model, instance, clock_pin)
+    return [model.netlist.instances[gate][1].get("ENA") for gate in gates]
+
+
+def prove_terms(registers, rectify, old, new, work):
+    """Registers whose next state with the terms on the old D differs from the new one."""
+    cones = Cones()
+    queries = []
+    for register in registers:
+        set_net, clear_net = rectify[register]
+        state = cones.leaf(("reg", register))
+        old_data = cones.define(old, "old ", old.netlist.instances[register][1]["D"])
+        new_data = cones.define(new, "new ", new.netlist.instances[register][1]["D"])
+        set_term = cones.define(new, "new ", set_net) if set_net else "false"
+        clear_term = cones.define(new, "new ", clear_net) if clear_net else "false"
+        old_enables = [cones.define(old, "old ", net) for net in enable_nets(old, register)]
+        new_enables = [cones.define(new, "new ", net) for net in enable_nets(new, register)]
+        old_enable = f"(and {' '.join(old_enables)})" if len(old_enables) > 1 else (old_enables or ["true"])[0]
+        new_enable = f"(and {' '.join(new_enables)})" if len(new_enables) > 1 else (new_enables or ["true"])[0]
+        patched = f"(or (and {old_data} (not {clear_term})) {set_term})"
+        left = f"(ite {old_enable} {patched} {state})"
+        right = f"(ite {new_enable} {new_data} {state})"
+        queries.append(f"(push)\n(assert (not (= {left} {right})))\n(check-sat)\n(pop)")
+    path = f"{work}.smt2"
+    with open(path, "w") as handle:
+        handle.write("(set-logic QF_UF)\n")
+        handle.write("\n".join(cones.lines) + "\n")
+        handle.write("\n".join(queries) + "\n")
+    try:
+        result = subprocess.run(["z3", "-smt2", path], capture_output=True, text=True, timeout=1800)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        fail(f"the solver did not run: {error}")
+    answers = result.stdout.split()
+    if len(answers) != len(registers) or any(answer not in ("sat", "unsat") for answer in answers):
+        fail(f"the solver gave {len(answers)} answers for {len(registers)} queries: {result.stdout[:200]} {result.stderr[:200]}")
+    return {register for register, answer in zip(registers, answers) if answer == "sat"}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True, help="routed netlist")
@@ -581,6 +628,8 @@ def main():
     # Targets: pins of the new netlist whose net must be rebuilt.
     targets = []
     changed_registers = []
+    other_support = []
+    unchanged_by_proof = []
     for register in sorted(new_registers & old_registers):
         new_pins = new.netlist.instances[register][1]
         old_pins = old.netlist.instances[register][1]
@@ -597,6 +646,18 @@ def main():
                 fail(f"register {register} changes its clock enable, which this patch does not rebuild")
             changed_registers.append(register)
             targets.append((register, "D", new_pins["D"]))
+            if old_next == new_next:
+                other_support.append(register)
+    # A register whose values agree but whose cone reads other points may be
+    # unchanged: synthesis of the changed RTL can draw the same function from
+    # other registers. The solver decides; only a proved equal one is kept.
+    if other_support:
+        unequal = prove_terms(other_support, {r: (None, None) for r in other_support}, old, new, arguments.edits + ".support")
+        equal = set(other_support) - unequal
+        print(f"eco_patch: {len(other_support)} registers read other points, {len(equal)} proved unchanged")
+        changed_registers = [r for r in changed_registers if r not in equal]
+        targets = [t for t in targets if t[0] not in equal]
+        unchanged_by_proof.extend(sorted(equal))
     for macro in sorted(new_macros):
         new_pins = new.netlist.instances[macro][1]
         old_pins = old.netlist.instances[macro][1]
@@ -620,10 +681,25 @@ def main():
         new_pins = new.netlist.instances[gate][1]
         targets.append((gate, "ENA", new_pins["ENA"]))
 
+    # Registers whose new function the RTL gives as terms on the old one.
+    rectify = {}
+    for register in changed_registers:
+        match = re.match(r"^(.*?)(\[\d+\])?\$", register) or re.match(r"^(.*?)(\[\d+\])?$", register)
+        base, index = match.group(1), match.group(2) or ""
+        terms = []
+        for kind in ("set", "clear"):
+            net = f"{base}_eco_{kind}{index}"
+            terms.append(net if net in new.driver else None)
+        if any(terms):
+            rectify[register] = tuple(terms)
+
     # The patch is built, the reused nets are proved, and it is built again
-    # without any reuse that the proof refused.
+    # without any reuse that the proof refused, and with registers whose terms
+    # the proof refused rebuilt whole.
     rejected = set()
     proved = set()
+    rectify_refused = set()
+    rectify_proved = set()
     while True:
         used = set()
         edits = []
@@ -751,9 +827,38 @@ def main():
             clock_driver = new.driver.get(pins["CLK"])
             edits.append(("clock", gate, "CLK"))
 
+        def rectified(register):
+            """Output of the terms on the register's old D net."""
+            set_net, clear_net = rectify[register]
+            old_data = old.netlist.instances[register][1]["D"]
+            set_source = constant_or_resolve(set_net) if set_net else None
+            clear_source = constant_or_resolve(clear_net) if clear_net else None
+
+            def cell(cell_name, connections):
+                name = fresh("cell")
+                output = fresh("net")
+                created_cells.append(name)
+                created_nets.append(output)
+                edits.append(("net", output))
+                edits.append(("cell", name, cell_name))
+                for pin, pin_net in connections:
+                    edits.append(("connect", name, pin, pin_net))
+                edits.append(("connect", name, "Y", output))
+                return output
+
+            if clear_source is not None:
+                keep = cell("INVx1_ASAP7_75t_L", [("A", clear_source)])
+                if set_source is not None:
+                    return cell("AO21x1_ASAP7_75t_L", [("A1", old_data), ("A2", keep), ("B", set_source)])
+                return cell("AND2x2_ASAP7_75t_L", [("A", old_data), ("B", keep)])
+            return cell("OR2x2_ASAP7_75t_L", [("A", old_data), ("B", set_source)])
+
         disconnected = []
         for instance, pin, net in targets:
-            source = constant_or_resolve(net)
+            if instance in rectify and instance not in rectify_refused and pin == "D":
+                source = rectified(instance)
+            else:
+                source = constant_or_resolve(net)
             if isinstance(source, tuple):
                 source = register_outputs[net]
             if instance == "<port>":
@@ -807,7 +912,12 @@ def main():
         proved |= set(pending) - refused
         rejected |= refused
         print(f"eco_patch: {len(pending)} reused nets proved, {len(refused)} refused")
-        if not refused:
+        terms = sorted(set(rectify) - rectify_refused - rectify_proved)
+        terms_refused = prove_terms(terms, rectify, old, new, arguments.edits + ".terms") if terms else set()
+        rectify_proved |= set(terms) - terms_refused
+        rectify_refused |= terms_refused
+        print(f"eco_patch: {len(terms)} registers with terms checked, {len(terms_refused)} refused")
+        if not refused and not terms_refused:
             break
 
 
@@ -820,6 +930,16 @@ def main():
         handle.write(f"changed_registers {len(changed_registers)}\n")
         for register in changed_registers:
             handle.write(f"changed_register {register}\n")
+        handle.write(f"registers_proved_unchanged {len(unchanged_by_proof)}\n")
+        for register in unchanged_by_proof:
+            handle.write(f"register_proved_unchanged {register}\n")
+        kept = sorted(set(rectify) - rectify_refused)
+        handle.write(f"registers_with_terms {len(kept)}\n")
+        for register in kept:
+            handle.write(f"register_with_terms {register}\n")
+        handle.write(f"registers_with_terms_refused {len(rectify_refused)}\n")
+        for register in sorted(rectify_refused):
+            handle.write(f"register_with_terms_refused {register}\n")
         handle.write(f"added_registers {len(added_registers)}\n")
         for register in added_registers:
             handle.write(f"added_register {register}\n")
