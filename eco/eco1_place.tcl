@@ -189,8 +189,47 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] [centre_of $inst]
   }
 }
+
+# A new cell that drives the D pin of a release 1.0 register, such as the
+# gate that adds a term to the register's 1.0 cone, stands beside that
+# register, so that the 1.0 path into it keeps its short last wire. The
+# longer wire falls on the new term, which has the slack.
+set new_names {}
+foreach inst $new_insts {
+  dict set new_names [$inst getName] 1
+}
+set beside_register {}
+foreach inst $new_insts {
+  if {[lsearch -exact $new_registers $inst] >= 0 || [lsearch -exact $new_gates $inst] >= 0} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set other_inst [$other getInst]
+      if {[dict exists $new_names [$other_inst getName]] || [[$other getMTerm] getName] ne "D"} {
+        continue
+      }
+      if {[[$other_inst getMaster] isSequential] && [$other_inst isPlaced]} {
+        dict set placed [$inst getName] [centre_of $other_inst]
+        dict set beside_register [$inst getName] [$other_inst getName]
+      }
+    }
+  }
+}
+puts "new cells beside the release 1.0 register that they drive: [dict size $beside_register]"
+
 for {set pass 0} {$pass < 8} {incr pass} {
   foreach inst $new_insts {
+    if {[dict exists $beside_register [$inst getName]]} {
+      continue
+    }
     set x 0.0
     set y 0.0
     set count 0
@@ -218,6 +257,58 @@ for {set pass 0} {$pass < 8} {incr pass} {
     }
   }
 }
+# TAPS ON RELEASE 1.0 NETS
+# A release 1.0 net that the new logic reads would carry the new wire on its
+# own driver, which slows the 1.0 paths through it. Where a new load starts
+# further than tap_distance from the net's driver, a buffer beside the driver
+# takes every new load of the net, so the 1.0 net gains one short branch.
+set tap_distance [expr {10.0 * $dbu}]
+set tap_master [find_master BUFx2_ASAP7_75t_L]
+set tap_count 0
+foreach name [lsort [dict keys $touched_nets]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver NULL
+  set new_loads {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal]} {
+      set driver $inst
+    } elseif {[dict exists $new_names [$inst getName]]} {
+      lappend new_loads $iterm
+    }
+  }
+  if {$driver eq "NULL" || [dict exists $new_names [$driver getName]] || [llength $new_loads] == 0} {
+    continue
+  }
+  lassign [centre_of $driver] driver_x driver_y
+  set far 0
+  foreach iterm $new_loads {
+    lassign [dict get $placed [[$iterm getInst] getName]] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $tap_distance} {
+      set far 1
+    }
+  }
+  if {!$far} {
+    continue
+  }
+  incr tap_count
+  set tap [odb::dbInst_create $block $tap_master eco1_tap_$tap_count]
+  set tap_net [odb::dbNet_create $block eco1_tap_net_$tap_count]
+  connect_pin [find_iterm $tap A] $net
+  connect_pin [find_iterm $tap Y] $tap_net
+  foreach iterm $new_loads {
+    disconnect_pin $iterm
+    connect_pin $iterm $tap_net
+  }
+  lappend new_insts $tap
+  dict set new_names [$tap getName] 1
+  dict set placed [$tap getName] [list $driver_x $driver_y]
+}
+puts "taps on release 1.0 nets: $tap_count"
+
 foreach inst $new_insts {
   if {![dict exists $placed [$inst getName]]} {
     error "new cell [$inst getName] has no placed neighbour"
