@@ -204,7 +204,8 @@ We therefore keep the patch to new registers and the smallest change to existing
 * The tag, port and reason flops take every completion that leaves C2 while the log is empty, dropped or not, from ``c2_hdr``, ``c2_port`` and ``c2_found``. Only the valid flop depends on the match: it takes ``c2_advance`` and not ``c2_match``, and the reset clears it. The match path from the reverse table into C2 is the tightest in the north band, so it reaches one flop and no clock gate enable.
 * The read is masked by the valid flop, so an empty log reads zero whatever the other flops hold.
 * The clear is decoded in ``ntb_cfg_regs`` from the core-side access registers of the crossing, in the cycle that serves the write, as a counter's clear is, and reaches the log in that cycle. A drop at the same edge is logged, because the valid flop then takes the drop. The core reset clears the valid flop and takes priority over both.
-* ``ntb_cfg_regs`` reads the two words from the log in its read decode, so the only existing registers whose next state changes are bits 0 to 26 and 31 of the read data register (``access_read_data``), which include bits 8 and 9 of the revision.
+* ``ntb_cfg_regs`` reads the two words from the log, so the only existing registers whose next state changes are bits 0 to 26 and 31 of the read data register (``access_read_data``), which include bits 8 and 9 of the revision.
+* The read data keep the 1.0 read multiplexer, which still gives revision 01, and the change comes as two terms on its result, in the cycle that serves a read: ``access_read_data_eco_set`` sets a bit (the log's words at 0x58 and 0x5C, and bit 9 of ``ID``) and ``access_read_data_eco_clear`` clears one (bit 8 of ``ID``). Both are kept nets, so the synthesized netlist of the patched copy holds them as nets of their own, and the ECO puts one gate for each bit between the 1.0 cone and the register, in place of copying the whole read multiplexer.
 * Both new paths, the clear and the read, are single-cycle ``core_clk`` paths between the configuration logic and the north band. They have the 820 ps that the period leaves after uncertainty and derate, of which the wire across the die takes about 100 ps, and no exception.
 * The new logic reads nets of release 1.0, among them ``c2_match`` on the match path. Repair may buffer every net that the patch touches, and the ECO's sign-off times the whole layout, old paths included.
 
@@ -212,7 +213,8 @@ The ECO on the 1.0 routed database has these steps, each in one scripted stage:
 
 #. Apply the patch in eco/ (RTL, reference model and bench) to a copy of the sources, and synthesize the copy with the 1.0 synthesis settings.
 #. Compare it with the 1.0 routed netlist by functional signatures, with ports, register outputs and macro outputs as common points. For each new or changed register, the gates of its fan-in cone that have no equal in the 1.0 netlist are copied into the database, and every other cone input is taken from the 1.0 net of the same function. Gates that then drive nothing are removed.
-#. Remove the fill cells and place each new cell near its pins with every 1.0 cell locked. It takes the free sites, within a few microns of the mean of its neighbours, where the fewest 1.0 M2 wires cross the cell and its surroundings, so that its pins can be reached without moving a 1.0 wire.
+   Every reused net is proved equal to its new net by a solver. A register whose values agree but whose cone reads other points is kept unchanged once the solver proves its next state equal. A changed register for which the patched RTL names kept nets ``REGISTER_eco_set`` and ``REGISTER_eco_clear`` keeps its 1.0 cone: its D pin takes the 1.0 D net, cleared and set by the two terms, whose cones are copied as above, once the solver proves the register's next state, under its clock gate's enable, equal to that of the patched netlist. A register whose proof fails is copied whole.
+#. Remove the fill cells and place each new cell near its pins with every 1.0 cell locked. A new cell that drives the D pin of a 1.0 register starts beside that register, and every other new cell at the mean of its neighbours. Where a new cell starts more than 10 um from the driver of a 1.0 net that it reads, a buffer beside that driver takes the net's new loads, so that the 1.0 paths through the net keep their wire. Each cell then takes the free sites, within a few microns of its start, where the fewest 1.0 M2 wires cross the cell and its surroundings, so that its pins can be reached without moving a 1.0 wire.
 #. Replace the new flops by scan flops and insert them into the ``core_clk`` chain of the nearest 1.0 flop, after that flop, which changes the scan input of the flop that followed it and lengthens that chain. Clock the new gate from the ungated leaf net that feeds the match stage's clock gate, so it stands at the tree's last level like every other gate, and give it the same two buffer levels that follow that gate.
 #. Buffer the new nets where they are long, repair setup and hold on the new paths only, then route the changed nets incrementally, fill, and write the GDS and the hand-off views. While the changed nets are routed, every other net is held as special wiring, so the router can move only the few 1.0 nets that cross a new pin's M2 tracks or that it names at a remaining violation. The held nets then get their own wires back unchanged.
 #. Prove the ECO netlist equal to the patched RTL, and run the whole sign-off of release 1.1 on it, in its own configuration with the same limits, a frozen table that holds the 1.0 pins, outline and cell placement, and goals for the cells added, moved and removed and the nets rerouted. The scan shift simulation and the shift-mode timing run again on the ECO netlist.
