@@ -188,27 +188,76 @@ proc free_net {net wire} {
   $wire attach $net
 }
 
-# Held nets named by a marker, or with a shape within margin of one, are freed.
-proc free_at_markers {block held report margin} {
-  upvar $held held_wires
+# The router's markers, each as its list of net names and its box in
+# database units. A marker that names only held nets and supplies is left by
+# the widened trunk wires, since the held wires are release 1.0's and were
+# clean together: a widened wire's width and shape are not the layer's, and
+# as a wide wire it asks more spacing of its held neighbours and straps. The
+# widening goes when the held nets get their own wires back, so such a marker
+# is not counted and frees nothing. Markers that name a net being routed
+# count.
+proc read_markers {block report} {
   set handle [open $report]
   set text [read $handle]
   close $handle
-  set names {}
-  set boxes {}
+  set markers {}
   foreach {_ sources x0 y0 x1 y1} [regexp -all -inline {srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $text] {
+    set names {}
+    set guard_only 1
     foreach source $sources {
-      if {[string match net:* $source]} {
-        dict set names [string range $source 4 end] 1
+      if {![string match net:* $source]} {
+        set guard_only 0
+        continue
+      }
+      set name [string range $source 4 end]
+      lappend names $name
+      set net [$block findNet $name]
+      if {$net eq "NULL" || ![$net isSpecial]} {
+        set guard_only 0
       }
     }
-    lappend boxes [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] {expr {round($value * 1000)}}]
+    if {$guard_only} {
+      continue
+    }
+    lappend markers [list $names [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * 1000)}}]]
+  }
+  return $markers
+}
+
+# Held nets named by a marker, or with a shape within margin of one, are
+# freed. A clock net is freed only where a marker names no other held net,
+# so that the tree keeps its 1.0 wires and the other net moves.
+proc free_at_markers {block held markers margin} {
+  upvar $held held_wires
+  set names {}
+  set boxes {}
+  set margin_dbu [expr {round($margin * 1000)}]
+  foreach marker $markers {
+    lassign $marker named box
+    set signal_nets {}
+    set clock_nets {}
+    foreach name $named {
+      set net [$block findNet $name]
+      if {![dict exists $held_wires $name] || $net eq "NULL"} {
+        continue
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        lappend clock_nets $name
+      } else {
+        lappend signal_nets $name
+      }
+    }
+    foreach name [expr {[llength $signal_nets] > 0 ? $signal_nets : $clock_nets}] {
+      dict set names $name 1
+    }
+    lassign $box x0 y0 x1 y1
+    lappend boxes [list [expr {$x0 - $margin_dbu}] [expr {$y0 - $margin_dbu}] [expr {$x1 + $margin_dbu}] [expr {$y1 + $margin_dbu}]]
   }
   set freed {}
   dict for {name wire} $held_wires {
     set net [$block findNet $name]
     set hit [dict exists $names $name]
-    if {!$hit && $margin > 0} {
+    if {!$hit && $margin > 0 && [$net getSigType] ne "CLOCK"} {
       foreach special [$net getSWires] {
         foreach box [$special getWires] {
           foreach marker $boxes {
@@ -236,13 +285,6 @@ proc free_at_markers {block held report margin} {
     dict unset held_wires $name
   }
   return $freed
-}
-
-proc marker_count {report} {
-  set handle [open $report]
-  set count [regexp -all -line {^violation type:} [read $handle]]
-  close $handle
-  return $count
 }
 
 # Held wires lose the clock tree's routing rule, and new wires packed beside
@@ -307,12 +349,13 @@ proc route_held {block report} {
   for {set round 0} {$round <= [llength $margins]} {incr round} {
     set last [expr {$round == [llength $margins]}]
     detailed_route -output_drc $report -verbose 1 -droute_end_iter [expr {$last ? 64 : 6}] -first_nets $moved
-    set count [marker_count $report]
-    puts "held route round $round: $count markers"
+    set markers [read_markers $block $report]
+    set count [llength $markers]
+    puts "held route round $round: $count markers beside those of the widened trunk alone"
     if {$count == 0 || $last} {
       break
     }
-    set freed [free_at_markers $block held $report [lindex $margins $round]]
+    set freed [free_at_markers $block held $markers [lindex $margins $round]]
     puts "held route round $round: freed [llength $freed] nets"
     lappend moved {*}$freed
   }
@@ -325,9 +368,19 @@ proc route_held {block report} {
 
 # ROUTE
 # Repair sizes and buffers the changed nets on placement estimates, and the
-# router then takes them up with every other wire held.
+# router then takes them up with every other wire held. A clock net of
+# release 1.0 that the patch touches is routed again with the tree's spacing
+# rule, so that its new wire has no more coupling than its 1.0 wire had.
+set tree_rule [$block findNonDefaultRule CTS_NDR_0]
+if {$tree_rule eq "NULL"} {
+  error "the clock tree's routing rule CTS_NDR_0 is missing"
+}
 dict for {name _} $changed_nets {
   set net [$block findNet $name]
+  if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL" && [$net getNonDefaultRule] eq "NULL"} {
+    $net setNonDefaultRule $tree_rule
+    puts "touched clock net $name takes the rule [$tree_rule getName]"
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
