@@ -10,7 +10,7 @@ The 1.0 layout was already handed off, so the change is an ECO on the routed dat
 The figures, the run that made them and whether it is signed off are in the README and in ``runs/r11_eco1.rst``.
 
 * ``CPL_DROP_LOG`` (0x58) and ``CPL_DROP_ENTRY`` (0x5C) hold the first dropped completion since the last clear: its reason, 10-bit tag field and ``cpl_in_tag``. A write to ``CPL_DROP_LOG`` clears it, and a core reset empties it.
-* The ECO adds 28 registers, one clock gate and about 330 cells, and removes 230 gates that the change left without a load. Every net of release 1.0 that the new logic reads was proved equal to its function in the patched netlist before it was reused.
+* The ECO adds 146 cells (28 registers, one clock gate, 97 logic cells of the patch, and taps, clock and repair buffers) and removes none. The read data register keeps its 1.0 logic, and the log's words and the new revision enter as one gate a bit in front of it. Every net of release 1.0 that the new logic reads was proved equal to its function in the patched netlist before it was reused, and every register that keeps its 1.0 logic was proved to load what the patched netlist loads.
 * Netlist, SPEF, GDS, both Liberty views and both SDCs are renewed, and the LEF is release 1.0's. ``changes.txt`` in the hand-off folder lists which views changed and confirms that the abstract of the new layout equals the 1.0 LEF.
 * Eight bench runs cover the log, one for each case where two events meet (*Diuca-NTB design review*, rows DL-1 to DL-16).
 
@@ -18,7 +18,7 @@ Release 1.1 keeps every limitation of release 1.0 below. In addition:
 
 * The bench cannot see the exact edge at which a clearing write or a read takes effect, so it accepts the set of outcomes that the interface allows inside the transfer. A model whose counter or drop edge were a few cycles off would pass it too.
 * The functional patch is the project's own: a comparison by random values, each reused net then proved by Z3, and the whole ECO netlist proved equal to the patched RTL.
-* The ECO moves 144 wires of release 1.0 that the patch does not touch, beside the 610 nets that it touches, so 1,351 nets differ from the 1.0 routing against the goal of 1,300 set from the patch. The new wires keep the clock tree's spacing, so its insertion delay and schedule stay where release 1.0 had them. Release 1.1 is not signed off while that goal is missed.
+* 234 nets differ from the 1.0 routing (146 new, 84 that the patch touches and 4 untouched neighbours), against the goal of 1,300 set from the patch. No clock net of release 1.0 was routed again but the leaf that feeds the new gate, so insertion delay and skew stay where release 1.0 had them; the free-list flops stand 14.5 ps after the mean at SS against a tolerance of 15 ps (12.4 ps in release 1.0).
 
 Release 1.0
 -----------

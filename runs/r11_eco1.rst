@@ -1,10 +1,11 @@
-Runs 15 to 18: release 1.1, the drop log as an ECO
+Runs 15 to 20: release 1.1, the drop log as an ECO
 ==================================================
 
 Release 1.1 adds the dropped-completion log and revision 02 of ``ID`` to the routed layout of release 1.0, as an ECO.
 Run 15 is the working build of commit 7ceadf6 (ECO stages run by ``make eco-handoff`` on the 1.0 build of run 14), with its whole sign-off run once with ``--record``.
 Run 16 is ``make signoff`` in a clean checkout of commit b3f0e5a with an empty build folder. It rebuilt the 1.0 layout of runs 12 and 14 and the ECO layout of run 15 byte for byte (1.0 ``final.def`` c14eb511..., ECO ``final.def`` eed49305..., ECO ``final.v`` b28c9066...).
 Runs 17 and 18 change the ECO's placement and route to keep the 1.0 wires where they are (section Rerouted nets). Run 18 is ``make signoff`` in a clean checkout of commit a5b7826 with an empty build folder.
+Runs 19 and 20 keep the 1.0 logic of the read data register and add the change as terms in front of it, and route without freeing nets at the markers that the widened trunk makes by itself (section Read data terms). Run 19 is the working build of commit fe804dc with the ECO's whole sign-off run once with ``--record``; run 20 is ``make signoff`` in a clean checkout.
 
 The patch
 ---------
@@ -29,10 +30,10 @@ The largest move in legalization was 10.1 um (``u_cpl.log_tag[3]``), and no 1.0 
 The 28 new scan flops went into chain 13 after ``u_cpl.c1_hdr[77]``, and the new clock gate takes ``clknet_leaf_43``, the leaf that feeds the match stage's gate, with the same two buffers behind it.
 The first try placed those buffers at the registers' centre and far from the gate, and the gated clock came 145 ps late with a 220 ps slew at the gate's output, so hold at the log flops missed by 39 ps. Gate and buffers now stand together at the registers' centre.
 
-The added cells of run 18, drawn by ``make eco-pictures`` over the 1.0 cells: the log's registers and gate stand by the completion path's match stage in the north band, between reverse banks 0 and 1, and the copied read decode by the configuration logic in the middle of the die.
+The added cells of run 19 (146), drawn by ``make eco-pictures`` over the 1.0 cells: the log's registers and gate stand by the completion path's match stage in the north band, between reverse banks 0 and 1, the cones of the read data terms below them, and the term gates beside the read data register in the middle of the die.
 
 .. image:: r11_eco1_cells.png
-   :alt: cells added by the ECO, run 18
+   :alt: cells added by the ECO, run 19
    :width: 400
 
 Routing is incremental on the 1.0 routes. Repair may size and buffer only new cells and the nets that the patch touches (25 buffers for slew and capacitance, 11 cells resized).
@@ -124,7 +125,7 @@ These trials did not help and were not kept (on run 17's placement unless stated
 - the trunk kept clear by obstructions, or by strips cut where the next track was free: the router's checker then read 165,000 and 235,000 markers;
 - returning a widened wire to its width at a marker in place of freeing the net there: every widened wire met a marker, which gives back run 17's route.
 
-The goal on rerouted nets stays open in ``signoff/pending`` with run 18's figure. Three different attempts missed it: the incremental route on the 1.0 wires (run 15, 3,118), the held route with the placement by free tracks (run 17, 1,251, which missed two clock targets), and the held route with the widened trunk (run 18, 1,351). Release 1.1 goes on from run 18, the best layout that meets the targets of the requirements.
+After run 18 the goal on rerouted nets stood open in ``signoff/pending`` with run 18's figure. Three different attempts had missed it: the incremental route on the 1.0 wires (run 15, 3,118), the held route with the placement by free tracks (run 17, 1,251, which missed two clock targets), and the held route with the widened trunk (run 18, 1,351). Runs 19 and 20 meet it with the read data terms (section Read data terms), and the row is gone.
 
 Run 18, ``make signoff`` in a clean checkout of commit a5b7826 with an empty build folder, rebuilt release 1.0 byte for byte (``final.def`` c14eb511...) and signed it off again (SIGNOFF PASS, 29 passed, all ten own checks), and built the ECO layout of the working build byte for byte (``final.def`` a2577ed5..., ``final.v`` fd2e3e51...).
 Its checkout was moved from commit a5b7826 to bf79496 after the 1.0 sign-off and before the ECO's, to take the pending row with run 18's figure. The commits between differ in records and documents only, and nothing was built again.
@@ -144,10 +145,46 @@ Its checkout was moved from commit a5b7826 to bf79496 after the 1.0 sign-off and
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF OPEN diuca_ntb-eco1 (not signed off): 29 passed; open: goals; not applicable: antenna, rebuilt, levels, faults
 
+Read data terms
+---------------
+
+Runs 15 to 18 rebuilt the whole next-state cone of the 28 changed read data bits from the patched netlist, because synthesis of the patched copy drew the read multiplexer anew and hardly any of its gates had an equal in release 1.0. That copied 299 gates, removed 230 and touched 472 nets of release 1.0, which is most of the nets that the goal counts.
+
+Runs 19 and 20 use a patch in the form of an ECO (*Diuca-NTB specification*, section Drop log):
+
+- The RTL keeps the 1.0 read multiplexer, which still gives revision 01, and adds two kept nets, ``access_read_data_eco_set`` (the log's words and bit 9 of ``ID`` in the cycle that serves a read) and ``access_read_data_eco_clear`` (bit 8 of ``ID``). ``eco/eco1.patch`` now changes the four RTL files by 102 lines added and 7 removed. Synthesis of the patched copy gives 64,621 cells.
+- The functional patch keeps a changed register's 1.0 cone where the patched netlist has such terms for it: its D pin takes (1.0 D and not clear) or set, one gate a bit, and only the cones of the terms are copied. Z3 proves each such register's next state, under its clock gate's enable, equal to the patched netlist's; all 28 were proved. A self-test in CI gives it a right and a wrong term, and the wrong one is refused and the register copied whole.
+- Nine registers (``tag_read_pointer`` of lanes 0 to 2) agreed on every random value but read other points in the new netlist; Z3 proved their next states unchanged, so they keep their cones too.
+- The patch now adds 97 logic cells and 126 nets, reuses 26 nets of release 1.0 and removes no cell, so the frozen table excepts no cell.
+
+The first layout of the new patch (commit 6f2bfa4) missed setup at SS by 71 ps on the router's figures, on 1.0 paths into the read data register: each term gate stood between its register and the new term cells, so the 1.0 inverter before it drove a 9 fF wire where it had driven 0.6 fF, and a decode net of the register state machine gained a 17 fF branch to the copied read decode. Two placement rules went in (commit 149a454): a new cell that drives a 1.0 register's D pin stands beside that register (28 cells), and where a new cell starts more than 10 um from the driver of a 1.0 net that it reads, a buffer beside the driver takes the net's new loads (10 nets). Setup at SS then read +27.2 ps at sign-off, within 1.5 ps of release 1.0.
+
+That layout rerouted 265 nets, and its whole sign-off passed every check but the stale pending row, but the own clock check at SS failed on the free list: 15.0 ps after the mean against a tolerance of 15 ps. Of its 35 untouched neighbours, 18 were clock trunk nets, rerouted with slightly other delays, and the leaf net that feeds the new gate (``clknet_leaf_43``) had grown from 8 to 11 fF. The markers of the held route showed why: of the 1,953 markers of the first route, about 1,900 named only held nets and supplies (690 non-rectangular shapes and 346 widths outside the layer's table on the widened trunk wires themselves, and spacings that a wide wire asks of its held neighbours and straps). Those markers vanish when the held nets get their own wires back, but the route freed the 700 or so nets that they named, the trunk nets among them.
+
+Run 19's route (commit fe804dc) counts only the markers that name a net being routed, frees a held clock net only where a marker names no held signal net, and routes the touched leaf clock net with the tree's spacing rule. The first route then left 2 markers and freed 1 net. Run 19 reroutes 234 nets: 146 new, none removed, 84 touched by the patch and 4 untouched neighbours, none of them a clock net. The leaf net came back to 9 fF, and the free list to 14.5 ps after the mean at SS (12.4 ps in release 1.0). The router's ``check_drc`` and sign-off's DRC found no violation.
+
+Run 19's whole sign-off of the ECO, with ``--record`` (excerpt):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 473 s
+   PASS  frozen       4 of 4 items passed, 565 s
+   PASS  slack        36 of 36 items passed, 530 s
+   PASS  rtl          6 of 6 items passed, 864 s
+   PASS  drc          3 of 3 items passed, 1267 s
+   PASS  ir           2 of 2 items passed, 1542 s
+   PASS  clocks       13 of 13 items passed, 2998 s
+   PASS  sdc          22 of 22 items passed, 3001 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS diuca_ntb-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+All ten own checks passed on run 19's ECO layout (``make eco-own-checks``, 26 minutes): among them the clock check (insertion 345.1 ps at SS and 204.0 ps at FF, skew 39.7 and 27.2 ps, worst schedule miss 14.5 ps at SS and 12.4 ps at FF, both on the free list), the scan shift through all 16 chains, and the hand-off views within 5.5 ps of flat timing.
+
 Before and after
 ----------------
 
-Sign-off figures of release 1.0 (run 14), of the first ECO layout (run 15; run 16 rebuilt it) and of release 1.1 (run 18).
+Sign-off figures of release 1.0 (run 14), of the first ECO layout (run 15; run 16 rebuilt it), of the held route (run 18) and of release 1.1 with the read data terms (run 19).
 Figures through the SRAM macros rest on typical-only views and are estimates.
 
 .. list-table::
@@ -157,15 +194,19 @@ Figures through the SRAM macros rest on typical-only views and are estimates.
      - release 1.0
      - run 15
      - run 18
+     - run 19
    * - setup slack, SS (func)
      - +28.7 ps
      - +25.1 ps
      - +17.9 ps
+     - +27.4 ps
    * - hold slack, FF
      - +3.7 ps
      - +3.3 ps (shift), +3.7 ps (func)
      - +3.7 ps (func and shift)
+     - +3.4 ps (shift), +3.7 ps (func)
    * - IR drop, VDD
+     - 1.28%
      - 1.28%
      - 1.28%
      - 1.28%
@@ -173,11 +214,14 @@ Figures through the SRAM macros rest on typical-only views and are estimates.
      - 85,655
      - 85,783
      - 85,792
+     - 85,801
    * - cells added, removed, moved, resized
+     - 146, 0, 0, 0
      -
      - 358, 230, 0, 0
      - 367, 230, 0, 0
    * - nets rerouted (untouched neighbours among them)
+     - 234 (4)
      -
      - 3,118 (1,924)
      - 1,351 (144)
@@ -185,23 +229,29 @@ Figures through the SRAM macros rest on typical-only views and are estimates.
      - 345.1 ps, 204.0 ps
      - 345.2 ps, 204.1 ps
      - 345.1 ps, 204.0 ps
+     - 345.1 ps, 204.0 ps
    * - skew among unscheduled flops, SS and FF
      - 37.7 ps, 26.4 ps
      - 39.3 ps, 27.7 ps
      - 41.8 ps, 26.9 ps
+     - 39.7 ps, 27.2 ps
    * - worst schedule miss, SS
      - 13.9 ps (reverse bank 0 read)
      - 14.0 ps (reverse bank 0 read)
      - 14.9 ps (free list)
+     - 14.5 ps (free list)
    * - hold buffers, SLVT
      - 7.14%, 5.61%
      - 7.13%, 5.61%
      - 7.13%, 5.64%
+     - 7.13%, 5.61%
    * - power, TT
      - 90.7 mW
      - 90.8 mW
      - 90.8 mW
+     - 90.8 mW
    * - router markers, DRC
+     - 0, 0
      - 0, 0
      - 0, 0
      - 0, 0

@@ -18,16 +18,16 @@ diuca_ntb,wire_length_um,763454
 diuca_ntb-eco1,bench_completions_per_cycle,1
 diuca_ntb-eco1,bench_np_reads_per_cycle,1
 diuca_ntb-eco1,bench_requests_per_cycle,4
-diuca_ntb-eco1,cell_area_um2,14113
+diuca_ntb-eco1,cell_area_um2,14113.7
 diuca_ntb-eco1,core_area_um2,27057.4
 diuca_ntb-eco1,die_area_um2,27787.7
 diuca_ntb-eco1,excepted_endpoints,164
 diuca_ntb-eco1,exceptions,15
-diuca_ntb-eco1,hold_slack_ns,0.003291
+diuca_ntb-eco1,hold_slack_ns,0.003378
 diuca_ntb-eco1,max_delays_ns,0.889
 diuca_ntb-eco1,period_ns,0.889
-diuca_ntb-eco1,power_mw,90.7651
-diuca_ntb-eco1,setup_slack_ns,0.0251
-diuca_ntb-eco1,synth_cells,64905
+diuca_ntb-eco1,power_mw,90.7615
+diuca_ntb-eco1,setup_slack_ns,0.027445
+diuca_ntb-eco1,synth_cells,64621
 diuca_ntb-eco1,timed_endpoints,87106
-diuca_ntb-eco1,wire_length_um,774754
+diuca_ntb-eco1,wire_length_um,768998
