@@ -216,7 +216,7 @@ The ECO on the 1.0 routed database has these steps, each in one scripted stage:
    Every reused net is proved equal to its new net by a solver. A register whose values agree but whose cone reads other points is kept unchanged once the solver proves its next state equal. A changed register for which the patched RTL names kept nets ``REGISTER_eco_set`` and ``REGISTER_eco_clear`` keeps its 1.0 cone: its D pin takes the 1.0 D net, cleared and set by the two terms, whose cones are copied as above, once the solver proves the register's next state, under its clock gate's enable, equal to that of the patched netlist. A register whose proof fails is copied whole.
 #. Remove the fill cells and place each new cell near its pins with every 1.0 cell locked. A new cell that drives the D pin of a 1.0 register starts beside that register, and every other new cell at the mean of its neighbours. Where a new cell starts more than 10 um from the driver of a 1.0 net that it reads, a buffer beside that driver takes the net's new loads, so that the 1.0 paths through the net keep their wire. Each cell then takes the free sites, within a few microns of its start, where the fewest 1.0 M2 wires cross the cell and its surroundings, so that its pins can be reached without moving a 1.0 wire.
 #. Replace the new flops by scan flops and insert them into the ``core_clk`` chain of the nearest 1.0 flop, after that flop, which changes the scan input of the flop that followed it and lengthens that chain. Clock the new gate from the ungated leaf net that feeds the match stage's clock gate, so it stands at the tree's last level like every other gate, and give it the same two buffer levels that follow that gate.
-#. Buffer the new nets where they are long, repair setup and hold on the new paths only, then route the changed nets incrementally, fill, and write the GDS and the hand-off views. While the changed nets are routed, every other net is held as special wiring, so the router can move only the few 1.0 nets that cross a new pin's M2 tracks or that it names at a remaining violation. The held nets then get their own wires back unchanged.
+#. Buffer the new nets where they are long, repair setup and hold on the new paths only, then route the changed nets incrementally, fill, and write the GDS and the hand-off views. While the changed nets are routed, every other net is held as special wiring, so the router can move only the few 1.0 nets that cross a new pin's M2 tracks or that it names, beside a net that it routes, at a remaining violation; a held clock net moves only where no held signal net is named. Held wires lose the clock tree's spacing rule, so the held trunk wires of nets with that rule are widened by the rule's extra spacing while the others are routed; violations among held wires alone come from that widening and go with it, so they move nothing. A 1.0 clock net that the patch touches is routed again with the tree's spacing rule. The held nets then get their own wires back unchanged.
 #. Prove the ECO netlist equal to the patched RTL, and run the whole sign-off of release 1.1 on it, in its own configuration with the same limits, a frozen table that holds the 1.0 pins, outline and cell placement, and goals for the cells added, moved and removed and the nets rerouted. The scan shift simulation and the shift-mode timing run again on the ECO netlist.
 
 Memories
