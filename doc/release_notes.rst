@@ -8,6 +8,7 @@ Release 1.1 adds the dropped-completion log of *Diuca-NTB interface* (section Dr
 The 1.0 layout was already handed off, so the change is an ECO on the routed database of release 1.0: its pins, their order, the outline, the LEF and the place of every 1.0 cell are kept, which the sign-off's frozen check confirms.
 ``make signoff`` builds release 1.0, then the ECO (``eco/``), and signs off both.
 The figures, the run that made them and whether it is signed off are in the README and in ``runs/r11_eco1.rst``.
+Run 20, ``make signoff`` in a clean checkout of commit 11f4d31, gave SIGNOFF PASS for both configurations, so release 1.1 is signed off.
 
 * ``CPL_DROP_LOG`` (0x58) and ``CPL_DROP_ENTRY`` (0x5C) hold the first dropped completion since the last clear: its reason, 10-bit tag field and ``cpl_in_tag``. A write to ``CPL_DROP_LOG`` clears it, and a core reset empties it.
 * The ECO adds 146 cells (28 registers, one clock gate, 97 logic cells of the patch, and taps, clock and repair buffers) and removes none. The read data register keeps its 1.0 logic, and the log's words and the new revision enter as one gate a bit in front of it. Every net of release 1.0 that the new logic reads was proved equal to its function in the patched netlist before it was reused, and every register that keeps its 1.0 logic was proved to load what the patched netlist loads.

@@ -188,6 +188,15 @@ Placement and global-route figures come from the router's estimates, extracted f
      - 0
      - 0 (drc passed, 59 of 294 windows)
      - 14,114
+   * - 20
+     - ``make signoff`` of commit 11f4d31: release 1.0 and the ECO of run 19, byte for byte, SIGNOFF PASS for both
+     - +27.4 (sign-off, ECO)
+     - 0.0
+     - +3.4 (sign-off, FF, ECO)
+     - as run 14
+     - 0
+     - 0 (drc passed, 59 of 294 windows)
+     - 14,114
 
 Runs 1 to 3 time the functional mode only. Runs 4 and later time both modes at both corners in every stage after the clock tree, and their WNS is the worst of the four.
 The cell area counts standard cells without taps and fill. The macros add 3,853 um2.

@@ -181,6 +181,24 @@ Run 19's whole sign-off of the ECO, with ``--record`` (excerpt):
 
 All ten own checks passed on run 19's ECO layout (``make eco-own-checks``, 26 minutes): among them the clock check (insertion 345.1 ps at SS and 204.0 ps at FF, skew 39.7 and 27.2 ps, worst schedule miss 14.5 ps at SS and 12.4 ps at FF, both on the free list), the scan shift through all 16 chains, and the hand-off views within 5.5 ps of flat timing.
 
+Run 20 is ``make signoff`` in a clean checkout of commit 11f4d31 with an empty build folder. It rebuilt release 1.0 byte for byte (``final.def`` c14eb511...), signed it off again (SIGNOFF PASS, 29 passed, record included) and passed its ten own checks, then built the ECO byte for byte as run 19 (``final.def`` 43418d3c..., ``final.v`` 97a09070..., ``final.spef`` 177870a6...), proved both equivalence steps and signed it off (excerpt):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 631 s
+   PASS  slack        36 of 36 items passed, 759 s
+   PASS  frozen       4 of 4 items passed, 849 s
+   PASS  rtl          6 of 6 items passed, 1252 s
+   PASS  drc          3 of 3 items passed, 1701 s
+   PASS  ir           2 of 2 items passed, 1896 s
+   PASS  clocks       13 of 13 items passed, 3478 s
+   PASS  sdc          22 of 22 items passed, 3480 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS diuca_ntb-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Run 20's own checks of the ECO layout were still running when this was written; on run 19's ECO layout, netlist and SPEF, the same files, all ten passed.
+
 Before and after
 ----------------
 
