@@ -197,7 +197,7 @@ Run 20 is ``make signoff`` in a clean checkout of commit 11f4d31 with an empty b
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS diuca_ntb-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Run 20's own checks of the ECO layout were still running when this was written; on run 19's ECO layout, netlist and SPEF, the same files, all ten passed.
+All ten own checks passed on both layouts of run 20, with the same figures as run 19 (168 minutes for the whole ``make signoff``).
 
 Before and after
 ----------------
