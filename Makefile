@@ -8,8 +8,21 @@ export FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 
 BLOCK := diuca_ntb
-TOP = $(shell tclsh scripts/design_json.tcl design.json top)
-RTL = $(shell tclsh scripts/design_json.tcl design.json files)
+# A speed grade builds with its own design file, constraints, schedule and
+# settings, in a build folder of its own.
+DESIGN_JSON ?= design.json
+FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
+SCHEDULE_CSV ?= signoff/skew_schedule.csv
+FLOW_SETTINGS ?=
+PIN_DEF ?=
+CONFIG ?= signoff/$(BLOCK).toml
+WRAPPER_SDC ?= tests/cases/handoff_wrapper.sdc
+EARLY_DIR ?= build/signoff/early
+SETTINGS = flow/settings.tcl $(FLOW_SETTINGS)
+
+TOP = $(shell tclsh scripts/design_json.tcl $(DESIGN_JSON) top)
+RTL = $(shell tclsh scripts/design_json.tcl $(DESIGN_JSON) files)
 
 SYNTH_THREADS ?= 8
 THREADS ?= 4
@@ -34,31 +47,31 @@ ci-flow: synth floorplan place
 synth: $(NETLIST)
 
 $(SYNTH_DIR)/inputs.stamp: FORCE
-	@$(STAMP) $@ "$(SYNTH_VERSION) $(SYNTH)" design.json $(RTL) tools/synth.tcl constraints/func.sdc
+	@$(STAMP) $@ "$(SYNTH_VERSION) $(SYNTH)" $(DESIGN_JSON) $(RTL) tools/synth.tcl $(FUNC_SDC)
 
 $(NETLIST): $(SYNTH_DIR)/inputs.stamp
 	$(SYNTH) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/cell_count.txt
 
 # FLOORPLAN
-FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/settings.tcl flow/pins.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl $(SETTINGS) flow/pins.tcl flow/pins_copy.tcl flow/macros.tcl flow/scan_swap.tcl flow/pdn.tcl
 
 floorplan: $(FLOW_DIR)/2_floorplan.odb
 
 $(FLOW_DIR)/floorplan.stamp: $(NETLIST) FORCE
-	@$(STAMP) $@ "$(LAYOUT_VERSION) $(LAYOUT)" $(NETLIST) constraints/func.sdc constraints/shift.sdc $(FLOORPLAN_SCRIPTS)
+	@$(STAMP) $@ "$(LAYOUT_VERSION) $(LAYOUT)" $(NETLIST) $(FUNC_SDC) $(SHIFT_SDC) $(FLOORPLAN_SCRIPTS) $(PIN_DEF)
 
-$(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/2_floorplan.def &: $(FLOW_DIR)/floorplan.stamp
+$(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/2_1_floorplan.def &: $(FLOW_DIR)/floorplan.stamp
 	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/floorplan.log
 
 # GLOBAL PLACEMENT AND SCAN STITCHING
-PLACE_SCRIPTS = flow/global_place.tcl flow/settings.tcl flow/checks.tcl flow/scan_stitch.tcl flow/check_shift.tcl
+PLACE_SCRIPTS = flow/global_place.tcl $(SETTINGS) flow/checks.tcl flow/scan_stitch.tcl flow/check_shift.tcl
 PLACED := $(FLOW_DIR)/3_1_global_place
 
 place: $(PLACED).odb
 
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/2_floorplan.odb FORCE
-	@$(STAMP) $@ "$(LAYOUT_VERSION) $(LAYOUT)" $(FLOW_DIR)/2_floorplan.odb constraints/func.sdc constraints/shift.sdc $(PLACE_SCRIPTS)
+	@$(STAMP) $@ "$(LAYOUT_VERSION) $(LAYOUT)" $(FLOW_DIR)/2_floorplan.odb $(FUNC_SDC) $(SHIFT_SDC) $(PLACE_SCRIPTS)
 
 $(PLACED).odb $(PLACED).def $(PLACED).v &: $(FLOW_DIR)/place.stamp
 	$(LAYOUT) flow/global_place.tcl 2>&1 | tee $(FLOW_DIR)/place.log
@@ -66,19 +79,19 @@ $(PLACED).odb $(PLACED).def $(PLACED).v &: $(FLOW_DIR)/place.stamp
 
 # DETAILED PLACEMENT
 $(FLOW_DIR)/detail_place.stamp: $(PLACED).odb FORCE
-	@$(STAMP) $@ "$(LAYOUT_VERSION) $(LAYOUT_BIG)" $(PLACED).odb constraints/func.sdc flow/settings.tcl flow/checks.tcl flow/detail_place.tcl
+	@$(STAMP) $@ "$(LAYOUT_VERSION) $(LAYOUT_BIG)" $(PLACED).odb $(FUNC_SDC) $(SETTINGS) flow/checks.tcl flow/detail_place.tcl
 
 $(FLOW_DIR)/3_place.odb: $(FLOW_DIR)/detail_place.stamp
 	$(LAYOUT_BIG) flow/detail_place.tcl 2>&1 | tee $(FLOW_DIR)/detail_place.log
 
 # CLOCK TREE, SCHEDULED SKEW AND REPAIR
-SCHEDULE = flow/schedule.tcl signoff/skew_schedule.csv
-MODES = constraints/func.sdc constraints/shift.sdc flow/settings.tcl flow/modes.tcl
+SCHEDULE = flow/schedule.tcl $(SCHEDULE_CSV)
+MODES = $(FUNC_SDC) $(SHIFT_SDC) $(SETTINGS) flow/modes.tcl
 
 cts: $(FLOW_DIR)/4_repair.odb
 
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/3_place.odb FORCE
-	@$(STAMP) $@ "$(LAYOUT_VERSION) $(LAYOUT_BIG)" $(FLOW_DIR)/3_place.odb constraints/func.sdc flow/settings.tcl flow/checks.tcl flow/cts.tcl $(SCHEDULE)
+	@$(STAMP) $@ "$(LAYOUT_VERSION) $(LAYOUT_BIG)" $(FLOW_DIR)/3_place.odb $(FUNC_SDC) $(SETTINGS) flow/checks.tcl flow/cts.tcl $(SCHEDULE)
 
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp
 	$(LAYOUT_BIG) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/cts.log
@@ -93,13 +106,13 @@ $(FLOW_DIR)/4_repair.odb: $(FLOW_DIR)/repair.stamp
 route: $(FLOW_DIR)/5_eco.odb
 
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/4_repair.odb FORCE
-	@$(STAMP) $@ "$(LAYOUT_VERSION) $(LAYOUT_BIG)" $(FLOW_DIR)/4_repair.odb $(MODES) flow/route.tcl $(SCHEDULE)
+	@$(STAMP) $@ "$(LAYOUT_VERSION) $(LAYOUT_BIG)" $(FLOW_DIR)/4_repair.odb $(MODES) flow/checks.tcl flow/route.tcl $(SCHEDULE)
 
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp
 	$(LAYOUT_BIG) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/route.log
 
 $(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/5_route.odb FORCE
-	@$(STAMP) $@ "$(LAYOUT_VERSION) $(LAYOUT_BIG)" $(FLOW_DIR)/5_route.odb $(MODES) flow/eco.tcl $(SCHEDULE)
+	@$(STAMP) $@ "$(LAYOUT_VERSION) $(LAYOUT_BIG)" $(FLOW_DIR)/5_route.odb $(MODES) flow/checks.tcl flow/eco.tcl $(SCHEDULE)
 
 $(FLOW_DIR)/5_eco.odb: $(FLOW_DIR)/eco.stamp
 	$(LAYOUT_BIG) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/eco.log
@@ -125,15 +138,19 @@ VIEW_CORNERS := slow fast
 
 views: $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/$(BLOCK)_$(corner).lib) $(FLOW_DIR)/func.sdc $(FLOW_DIR)/shift.sdc
 
-$(FLOW_DIR)/$(BLOCK)_%.lib: $(FLOW_DIR)/6_final.odb $(FINAL).spef flow/views.tcl tools/views_hook.tcl constraints/func.sdc
+$(FLOW_DIR)/$(BLOCK)_%.lib: $(FLOW_DIR)/6_final.odb $(FINAL).spef flow/views.tcl tools/views_hook.tcl $(FUNC_SDC) $(SETTINGS)
 	VIEW_CORNER=$* $(LAYOUT) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/views_$*.log
 
 # Each mode's constraints are written again with the reference arrival resolved,
 # so that the hand-off SDC sources nothing. OpenSTA writes them from the final
 # netlist and SPEF, one session a mode, because the router's own timer picks
 # another reference register, and in shift mode one that OpenSTA cannot use.
-$(FLOW_DIR)/%.sdc: $(FINAL).v $(FINAL).spef constraints/%.sdc flow/handoff_sdc.tcl flow/settings.tcl
-	NETLIST=$(FINAL).v SPEF_FILE=$(FINAL).spef SDC_FILE=constraints/$*.sdc OUT_FILE=$@ \
+SDC_func = $(FUNC_SDC)
+SDC_shift = $(SHIFT_SDC)
+.SECONDEXPANSION:
+
+$(FLOW_DIR)/%.sdc: $(FINAL).v $(FINAL).spef $$(SDC_$$*) flow/handoff_sdc.tcl $(SETTINGS)
+	NETLIST=$(FINAL).v SPEF_FILE=$(FINAL).spef SDC_FILE=$(SDC_$*) OUT_FILE=$@ \
 	  $(STA) flow/handoff_sdc.tcl 2>&1 | tee $(FLOW_DIR)/sdc_$*.log
 
 # HAND-OFF
@@ -172,14 +189,14 @@ PICTURES := $(addprefix runs/,layout.png placement_units.png congestion.png)
 .PHONY: pictures
 pictures: $(PICTURES)
 
-$(PICTURES) &: $(FINAL).def $(FINAL).gds scripts/layout_pictures.py flow/settings.tcl constraints/func.sdc
+$(PICTURES) &: $(FINAL).def $(FINAL).gds scripts/layout_pictures.py $(SETTINGS) $(FUNC_SDC)
 	mkdir -p $(PICTURE_DIR)
 	$(PYTHON_EXE) scripts/layout_pictures.py --def $(FINAL).def --gds $(FINAL).gds \
 	  --out runs --work $(PICTURE_DIR) --threads $(PICTURE_THREADS) 2>&1 | tee $(PICTURE_DIR)/pictures.log
 
 # EQUIVALENCE
 $(EQ_DIR)/reference.stamp: FORCE
-	@$(STAMP) $@ "$(SYNTH_VERSION) $(REFERENCE)" design.json $(RTL)
+	@$(STAMP) $@ "$(SYNTH_VERSION) $(REFERENCE)" $(DESIGN_JSON) $(RTL)
 
 $(EQ_DIR)/rtl/in/ref.v: $(EQ_DIR)/reference.stamp
 	mkdir -p $(EQ_DIR)/rtl/in
@@ -200,14 +217,14 @@ equivalence: $(EQ_DIR)/rtl/in/ref.v $(NETLIST) $(PLACED).v
 
 # SIGN-OFF
 early: $(PLACED).def
-	signoff run signoff/$(BLOCK).toml --early $(PLACED).def --out build/signoff/early
+	signoff run $(CONFIG) --early $(PLACED).def --out $(EARLY_DIR)
 
 bench:
 	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # FLOORPLAN AND SCAN TARGETS
 floorplan-check: $(PLACED).def
-	python3 scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(FLOW_DIR)/2_1_floorplan.def \
+	FLOW_SETTINGS=$(FLOW_SETTINGS) python3 scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(FLOW_DIR)/2_1_floorplan.def \
 	  --placed $(PLACED).def --chains $(FLOW_DIR)/scan_chains.txt
 
 floorplan-check-selftest:
@@ -262,7 +279,7 @@ OWN_PASSES := $(addprefix $(OWN_DIR)/,scan_shift.pass xprop.pass clocks_slow.pas
 # No own check reads clock-path slew, so a limit on it in the constraints
 # stops the target until one does.
 own-checks:
-	@! grep -n -e '-clock_path' constraints/*.sdc || { echo "own-checks: the constraints limit clock-path slew and no own check measures it"; exit 1; }
+	@! grep -rn -e '-clock_path' constraints || { echo "own-checks: the constraints limit clock-path slew and no own check measures it"; exit 1; }
 	$(MAKE) --keep-going $(OWN_PASSES)
 
 $(OWN_DIR)/scan_shift.stamp: FORCE
@@ -273,8 +290,6 @@ $(OWN_DIR)/scan_shift.pass: $(OWN_DIR)/scan_shift.stamp
 	tclsh scripts/check_scan_shift.tcl $(OWN_NETLIST) $(OWN_CHAINS) $(OWN_DIR)
 	touch $@
 
-DESIGN_JSON ?= design.json
-
 $(OWN_DIR)/xprop.stamp: FORCE
 	@$(STAMP) $@ "$(XPROP_SIM_VERSION) $(XPROP_SIM)" $(DESIGN_JSON) $(shell tclsh scripts/design_json.tcl $(DESIGN_JSON) files) $(wildcard models/*.sv) scripts/check_xprop.tcl scripts/check_xprop.sv
 
@@ -284,16 +299,16 @@ $(OWN_DIR)/xprop.pass: $(OWN_DIR)/xprop.stamp
 	touch $@
 
 $(OWN_DIR)/clocks_%.stamp: FORCE
-	@$(STAMP) $@ "$(OPENROAD_VERSION)" $(OWN_DEF) $(OWN_SPEF_$*) signoff/skew_schedule.csv constraints/func.sdc flow/settings.tcl scripts/check_clocks.tcl
+	@$(STAMP) $@ "$(OPENROAD_VERSION)" $(OWN_DEF) $(OWN_SPEF_$*) $(SCHEDULE_CSV) $(FUNC_SDC) $(SETTINGS) scripts/check_clocks.tcl
 
 $(OWN_DIR)/clocks_%.pass: $(OWN_DIR)/clocks_%.stamp
 	rm -f $@
-	DEF_FILE=$(OWN_DEF) SPEF_FILE=$(OWN_SPEF_$*) CORNER=$* SCHEDULE=signoff/skew_schedule.csv OUT_DIR=$(OWN_DIR) \
+	DEF_FILE=$(OWN_DEF) SPEF_FILE=$(OWN_SPEF_$*) CORNER=$* SCHEDULE=$(SCHEDULE_CSV) SDC_FILE=$(FUNC_SDC) OUT_DIR=$(OWN_DIR) \
 	  $(OPENROAD) scripts/check_clocks.tcl 2>&1 | tee $(OWN_DIR)/clocks_$*.log
 	touch $@
 
 $(OWN_DIR)/cells.stamp: FORCE
-	@$(STAMP) $@ "$(OPENROAD_VERSION)" $(OWN_DEF) flow/settings.tcl scripts/check_cells.tcl
+	@$(STAMP) $@ "$(OPENROAD_VERSION)" $(OWN_DEF) $(SETTINGS) scripts/check_cells.tcl
 
 $(OWN_DIR)/cells.pass: $(OWN_DIR)/cells.stamp
 	rm -f $@
@@ -304,19 +319,19 @@ $(OWN_DIR)/cells.pass: $(OWN_DIR)/cells.stamp
 # corner a session. The wrapper check places the block by its LEF, times it by
 # its Liberty against that, and compares the pins of every view.
 $(OWN_DIR)/flat_%.stamp: FORCE
-	@$(STAMP) $@ "$(STA_VERSION)" $(HANDOFF_DIR)/$(BLOCK).v $(HANDOFF_DIR)/$(BLOCK).spef constraints/func.sdc flow/settings.tcl scripts/handoff_flat.tcl
+	@$(STAMP) $@ "$(STA_VERSION)" $(HANDOFF_DIR)/$(BLOCK).v $(HANDOFF_DIR)/$(BLOCK).spef $(FUNC_SDC) $(SETTINGS) scripts/handoff_flat.tcl
 
 $(OWN_DIR)/flat_%.txt: $(OWN_DIR)/flat_%.stamp
-	NETLIST=$(HANDOFF_DIR)/$(BLOCK).v SPEF_FILE=$(HANDOFF_DIR)/$(BLOCK).spef CORNER=$* OUT_DIR=$(OWN_DIR) \
+	NETLIST=$(HANDOFF_DIR)/$(BLOCK).v SPEF_FILE=$(HANDOFF_DIR)/$(BLOCK).spef SDC_FILE=$(FUNC_SDC) CORNER=$* OUT_DIR=$(OWN_DIR) \
 	  $(STA) scripts/handoff_flat.tcl 2>&1 | tee $(OWN_DIR)/flat_$*.log
 
 $(OWN_DIR)/handoff_%.stamp: $(OWN_DIR)/flat_%.txt FORCE
 	@$(STAMP) $@ "$(OPENROAD_VERSION)" $(HANDOFF_DIR)/$(BLOCK).lef $(HANDOFF_DIR)/$(BLOCK)_$*.lib $(OWN_DIR)/flat_$*.txt \
-	  tests/cases/handoff_wrapper.v tests/cases/handoff_wrapper.sdc flow/settings.tcl scripts/check_handoff.tcl
+	  tests/cases/handoff_wrapper.v $(WRAPPER_SDC) $(SETTINGS) scripts/check_handoff.tcl
 
 $(OWN_DIR)/handoff_%.pass: $(OWN_DIR)/handoff_%.stamp
 	rm -f $@
-	HANDOFF_DIR=$(HANDOFF_DIR) FLAT_FILE=$(OWN_DIR)/flat_$*.txt CORNER=$* OUT_DIR=$(OWN_DIR) \
+	HANDOFF_DIR=$(HANDOFF_DIR) FLAT_FILE=$(OWN_DIR)/flat_$*.txt WRAPPER_SDC=$(WRAPPER_SDC) CORNER=$* OUT_DIR=$(OWN_DIR) \
 	  $(OPENROAD) scripts/check_handoff.tcl 2>&1 | tee $(OWN_DIR)/handoff_$*.log
 	touch $@
 
@@ -337,15 +352,15 @@ $(OWN_DIR)/handoff_gds.pass: $(OWN_DIR)/handoff_gds.stamp
 SDC_CORNER := slow
 
 $(OWN_DIR)/sdc_project_%.stamp: FORCE
-	@$(STAMP) $@ "$(STA_VERSION)" $(HANDOFF_DIR)/$(BLOCK).v $(HANDOFF_DIR)/$(BLOCK).spef constraints/$*.sdc flow/settings.tcl scripts/check_handoff_sdc.tcl
+	@$(STAMP) $@ "$(STA_VERSION)" $(HANDOFF_DIR)/$(BLOCK).v $(HANDOFF_DIR)/$(BLOCK).spef $(SDC_$*) $(SETTINGS) scripts/check_handoff_sdc.tcl
 
 $(OWN_DIR)/sdc_project_%.txt: $(OWN_DIR)/sdc_project_%.stamp
-	MODE=$* CORNER=$(SDC_CORNER) NETLIST=$(HANDOFF_DIR)/$(BLOCK).v SPEF_FILE=$(HANDOFF_DIR)/$(BLOCK).spef SDC_FILE=constraints/$*.sdc OUT_DIR=$(OWN_DIR) \
+	MODE=$* CORNER=$(SDC_CORNER) NETLIST=$(HANDOFF_DIR)/$(BLOCK).v SPEF_FILE=$(HANDOFF_DIR)/$(BLOCK).spef SDC_FILE=$(SDC_$*) OUT_DIR=$(OWN_DIR) \
 	  $(STA) scripts/check_handoff_sdc.tcl 2>&1 | tee $(OWN_DIR)/sdc_project_$*.log
 
 $(OWN_DIR)/handoff_sdc_%.stamp: $(OWN_DIR)/sdc_project_%.txt FORCE
 	@$(STAMP) $@ "$(STA_VERSION)" $(HANDOFF_DIR)/$(BLOCK).v $(HANDOFF_DIR)/$(BLOCK).spef $(HANDOFF_DIR)/$(BLOCK)_$*.sdc $(HANDOFF_DIR)/manifest.txt \
-	  $(OWN_DIR)/sdc_project_$*.txt flow/settings.tcl scripts/check_handoff_sdc.tcl
+	  $(OWN_DIR)/sdc_project_$*.txt $(SETTINGS) scripts/check_handoff_sdc.tcl
 
 $(OWN_DIR)/handoff_sdc_%.pass: $(OWN_DIR)/handoff_sdc_%.stamp
 	rm -f $@
@@ -427,7 +442,7 @@ ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
 ECO_NETLIST := $(ECO_SYNTH_DIR)/$(BLOCK).v
 ECO_DESIGN := $(ECO_SRC)/design.json
 ECO_RTL = $(shell test -f $(ECO_DESIGN) && tclsh scripts/design_json.tcl $(ECO_DESIGN) files)
-ECO_SOURCES := design.json $(RTL) $(wildcard tb/*.sv model/*.sv)
+ECO_SOURCES := design.json $(shell tclsh scripts/design_json.tcl design.json files) $(wildcard tb/*.sv model/*.sv)
 
 eco: eco-handoff
 
@@ -589,3 +604,47 @@ runs/r11_eco1_cells.png: $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.gds $(F
 	$(PYTHON_EXE) scripts/layout_pictures.py --def $(ECO_FLOW_DIR)/final.def --gds $(ECO_FLOW_DIR)/final.gds --base-def $(FINAL).def \
 	  --out $(PICTURE_DIR)/eco1 --work $(PICTURE_DIR)/eco1/work --threads $(PICTURE_THREADS) 2>&1 | tee $(PICTURE_DIR)/eco1/pictures.log
 	cp $(PICTURE_DIR)/eco1/eco_cells.png $@
+
+# RELEASE 1.2, THE 1200 MHZ GRADE
+# The grade is a new layout of release 1.1's patched RTL in the slot of
+# release 1.0. Its stages are the release 1.0 rules, run in a sub-make with the
+# grade's constraints, schedule, settings and build folder, and with the pins
+# copied from the release 1.0 floorplan.
+.PHONY: grade grade-ci grade-layout grade-equivalence grade-early grade-handoff grade-signoff grade-own-checks
+
+GRADE_DIR := build/g1200
+GRADE_CONFIG := signoff/$(BLOCK)_1200.toml
+GRADE_VARS := THREADS=4 BIG_THREADS=8 DESIGN_JSON=$(ECO_DESIGN) FUNC_SDC=constraints/1200/func.sdc SCHEDULE_CSV=signoff/skew_schedule_1200.csv \
+  FLOW_SETTINGS=flow/settings_1200.tcl PIN_DEF=$(FLOW_DIR)/2_1_floorplan.def CONFIG=$(GRADE_CONFIG) \
+  WRAPPER_SDC=tests/cases/handoff_wrapper_1200.sdc SYNTH_DIR=$(GRADE_DIR)/synth FLOW_DIR=$(GRADE_DIR)/flow \
+  EQ_DIR=$(GRADE_DIR)/equivalence HANDOFF_DIR=$(GRADE_DIR)/handoff OWN_DIR=$(GRADE_DIR)/own_checks \
+  PICTURE_DIR=$(GRADE_DIR)/pictures EARLY_DIR=build/signoff/$(BLOCK)_1200_early
+GRADE_MAKE = $(MAKE) $(GRADE_VARS)
+
+grade: grade-handoff
+
+grade-ci: $(ECO_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
+	$(GRADE_MAKE) synth floorplan place
+
+grade-layout: $(ECO_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
+	$(GRADE_MAKE) gds views
+
+grade-handoff: $(ECO_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
+	$(GRADE_MAKE) handoff
+
+grade-equivalence: $(ECO_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
+	$(GRADE_MAKE) equivalence
+
+grade-early: $(ECO_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
+	$(GRADE_MAKE) early
+
+grade-own-checks: grade-handoff
+	$(GRADE_MAKE) own-checks
+
+grade-signoff: grade-handoff grade-equivalence
+	status=0; signoff run $(GRADE_CONFIG) --out build/signoff/$(BLOCK)_1200 || status=$$?; \
+	  $(MAKE) grade-own-checks || status=1; exit $$status
+
+# Any other target of the grade, as grade/TARGET.
+grade/%: $(ECO_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
+	$(GRADE_MAKE) $*

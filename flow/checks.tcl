@@ -79,3 +79,26 @@ proc check_supplies {} {
     }
   }
 }
+
+# Setup repair may rebuild the logic behind an input together with its port
+# buffer, so that the port meets a gate. Each such input gets a buffer back.
+proc restore_port_buffers {buffer_cell held} {
+  set block [ord::get_db_block]
+  set restored {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || $name in $held} {
+      continue
+    }
+    set net [$bterm getNet]
+    set loads [lmap iterm [$net getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}]
+    if {$loads eq {} || ([llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]])} {
+      continue
+    }
+    set plain [regsub -all {[^A-Za-z0-9]+} $name _]
+    insert_buffer -buffer_cell $buffer_cell -net [get_nets -quiet [$net getName]] \
+      -buffer_name ${plain}_port_restored -net_name ${plain}_port_restored
+    lappend restored $name
+  }
+  puts "port buffers restored: [llength $restored] [lrange $restored 0 20]"
+}

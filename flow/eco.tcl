@@ -1,5 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source $flow_dir/checks.tcl
 source $flow_dir/schedule.tcl
 source $flow_dir/modes.tcl
 set build_dir $::env(BUILD_DIR)
@@ -49,6 +50,7 @@ for {set round 1} {$round <= 6} {incr round} {
   } else {
     repair_timing -setup -hold -hold_margin $eco_hold_margin {*}$::env(REPAIR_TIMING_ARGS) {*}$::env(ECO_HOLD_ARGS)
     repair_design -slew_margin 10
+    restore_port_buffers $port_buffer_cell {scan_en test_mode}
   }
   detailed_placement
   global_route -end_incremental
@@ -61,21 +63,26 @@ for {set round 1} {$round <= 6} {incr round} {
 # path from req_hdr[282] 0.5 ps short of hold in shift mode at SS and 2.8 ps
 # above it at FF (run 11), where the router counts 14 ps to spare. A delay cell
 # goes in front of each listed pin, and only its nets are routed again.
-set hold_pads [list {u_lane\[2\].skid_header\[26\]$_DFF_P_/D}]
-set hold_pad_cell BUFx2_ASAP7_75t_R
-global_route -start_incremental
-set index 0
-foreach name $hold_pads {
-  set pin [get_pins $name]
-  if {[llength $pin] != 1} {
-    error "hold pad pin $name not found"
-  }
-  insert_buffer -buffer_cell $hold_pad_cell -load_pins $pin -buffer_name hold_pad_$index -net_name hold_pad_net_$index
-  incr index
+# A grade of the block lists its own pins in its settings.
+if {![info exists hold_pads]} {
+  set hold_pads [list {u_lane\[2\].skid_header\[26\]$_DFF_P_/D}]
 }
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $build_dir/5_eco_drc.rpt -verbose 1
+set hold_pad_cell BUFx2_ASAP7_75t_R
+if {$hold_pads ne {}} {
+  global_route -start_incremental
+  set index 0
+  foreach name $hold_pads {
+    set pin [get_pins $name]
+    if {[llength $pin] != 1} {
+      error "hold pad pin $name not found"
+    }
+    insert_buffer -buffer_cell $hold_pad_cell -load_pins $pin -buffer_name hold_pad_$index -net_name hold_pad_net_$index
+    incr index
+  }
+  detailed_placement
+  global_route -end_incremental
+  detailed_route -output_drc $build_dir/5_eco_drc.rpt -verbose 1
+}
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}$::env(EXTRACT_ARGS)
 report_scenes
 

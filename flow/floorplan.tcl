@@ -82,7 +82,11 @@ foreach {cell port} {TIELOx1_ASAP7_75t_L L TIEHIx1_ASAP7_75t_L H} {
 }
 
 # PINS AND MACROS
-source $flow_dir/pins.tcl
+if {[info exists pin_def]} {
+  source $flow_dir/pins_copy.tcl
+} else {
+  source $flow_dir/pins.tcl
+}
 source $flow_dir/macros.tcl
 write_db $build_dir/2_1_floorplan.odb
 write_def $build_dir/2_1_floorplan.def

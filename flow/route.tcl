@@ -1,5 +1,6 @@
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
+source $flow_dir/checks.tcl
 source $flow_dir/schedule.tcl
 source $flow_dir/modes.tcl
 set build_dir $::env(BUILD_DIR)
@@ -30,6 +31,7 @@ repair_design
 repair_timing -setup -setup_margin 5 {*}$::env(REPAIR_TIMING_ARGS)
 repair_timing -hold -hold_margin 5 {*}$::env(REPAIR_TIMING_ARGS)
 repair_design -slew_margin 10
+restore_port_buffers $port_buffer_cell {scan_en test_mode}
 detailed_placement
 global_route -end_incremental
 

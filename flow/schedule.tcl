@@ -1,4 +1,7 @@
 set schedule_file [file join [file dirname $flow_dir] signoff skew_schedule.csv]
+if {[info exists ::env(SCHEDULE_FILE)] && $::env(SCHEDULE_FILE) ne ""} {
+  set schedule_file $::env(SCHEDULE_FILE)
+}
 
 # CLOCK SETTINGS
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}

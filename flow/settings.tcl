@@ -97,3 +97,10 @@ set place_density 0.62
 # load it most. It keeps less in reserve than the lower layers, where the
 # pin access of the cells and macros needs the room.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.15 M7 0.15}
+
+# SPEED GRADE
+# A grade of the block keeps these settings and overrides some of them from a
+# file of its own, which the build names.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+  source $::env(FLOW_SETTINGS)
+}

@@ -26,7 +26,7 @@ set handoff_dir $::env(HANDOFF_DIR)
 set lef_file [expr {[info exists ::env(LEF_FILE)] ? $::env(LEF_FILE) : "$handoff_dir/diuca_ntb.lef"}]
 set liberty_file $handoff_dir/diuca_ntb_$::env(CORNER).lib
 set wrapper $root/tests/cases/handoff_wrapper.v
-set wrapper_sdc $root/tests/cases/handoff_wrapper.sdc
+set wrapper_sdc [expr {[info exists ::env(WRAPPER_SDC)] ? $::env(WRAPPER_SDC) : "$root/tests/cases/handoff_wrapper.sdc"}]
 foreach input [list $lef_file $liberty_file $::env(FLAT_FILE) $wrapper $wrapper_sdc] {
   if {![file isfile $input]} {
     give_up "$input is missing"

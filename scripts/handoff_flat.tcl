@@ -19,7 +19,7 @@ file mkdir $::env(OUT_DIR)
 file delete -force $result_file
 
 set root [file dirname [file dirname [file normalize [info script]]]]
-set sdc_file $root/constraints/func.sdc
+set sdc_file [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "$root/constraints/func.sdc"}]
 foreach input [list $::env(NETLIST) $::env(SPEF_FILE) $sdc_file] {
   if {![file isfile $input]} {
     give_up "$input is missing"

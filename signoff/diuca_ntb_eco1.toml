@@ -7,6 +7,26 @@ synth = "build/eco1/synth/diuca_ntb.v"
 def = "build/eco1/flow/final.def"
 gds = "build/eco1/flow/final.gds"
 
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SCAN OUTPUTS IN FUNCTIONAL MODE
+[[timing.port]]
+name = ["scan_out[15]"]
+modes = ["func"]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.356]
+
 # RELEASE 1.0 LAYOUT
 # The drop log goes into the routed layout of release 1.0, which is handed
 # off and timed at the chip, so its pins, their order, the outline and the
