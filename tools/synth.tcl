@@ -1,4 +1,4 @@
-set sources [lassign $argv out_dir top threads]
+set sources [lassign $argv out_dir top threads sdc]
 set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # LIBRARIES
@@ -27,7 +27,7 @@ read_rtl -top $top {*}$sources
 # also where an enable is tied on.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ *_ASAP7_75t_*"]
 
-read_sdc -read_dir /opt/signoff constraints/func.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 # The port budgets count from the mean clock arrival at the registers, but an
 # estimated tree would count them from the clock pin and take its whole depth
