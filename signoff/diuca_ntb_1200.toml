@@ -1,0 +1,37 @@
+include = ["signoff/diuca_ntb_1200.limits.toml", "signoff/diuca_ntb.common.toml"]
+name = "diuca_ntb_1200"
+design = "build/eco1/src/design.json"
+
+[files]
+synth = "build/g1200/synth/diuca_ntb.v"
+def = "build/g1200/flow/final.def"
+gds = "build/g1200/flow/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/1200/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SCAN OUTPUTS IN FUNCTIONAL MODE
+[[timing.port]]
+name = ["scan_out[15]"]
+modes = ["func"]
+output_ns = [0.0, 1.6]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.3332]
+
+# SLOT OF RELEASE 1.0
+# The grade drops into the slot that chip integration has floorplanned for
+# release 1.0, so its pins, their order and the outline stay as they were.
+# Macros, cells, the tree and the routes are laid out anew.
+[frozen]
+start = "build/flow/final.def"
+keep = ["pins", "pin_order", "outline"]
+reason = "release 1.2 replaces release 1.0 in its slot on the chip, with the same LEF"
