@@ -39,7 +39,8 @@ STAMP := tclsh scripts/stamp.tcl
 
 include tools/tools.mk
 
-ci: check-tools bench ci-flow equivalence early floorplan-check floorplan-check-selftest eco-bench eco-patch-selftest
+ci: check-tools bench ci-flow equivalence early floorplan-check floorplan-check-selftest eco-bench eco-patch-selftest \
+  grade-ci grade/floorplan-check grade-equivalence grade-early
 
 ci-flow: synth floorplan place
 
@@ -224,7 +225,7 @@ bench:
 
 # FLOORPLAN AND SCAN TARGETS
 floorplan-check: $(PLACED).def
-	FLOW_SETTINGS=$(FLOW_SETTINGS) python3 scripts/check_floorplan.py --settings flow/settings.tcl --floorplan $(FLOW_DIR)/2_1_floorplan.def \
+	python3 scripts/check_floorplan.py $(addprefix --settings ,$(SETTINGS)) --floorplan $(FLOW_DIR)/2_1_floorplan.def \
 	  --placed $(PLACED).def --chains $(FLOW_DIR)/scan_chains.txt
 
 floorplan-check-selftest:
@@ -245,12 +246,15 @@ model:
 
 # The sign-off's own failures stop nothing here, so the own checks always
 # write their figures, and the target fails when either fails.
-# Release 1.0 is built and signed off first, then the ECO of release 1.1 on it.
-signoff: layout eco-handoff eco-equivalence
+# Release 1.0 is built and signed off first, then the ECO of release 1.1 on it,
+# then the 1200 MHz grade of release 1.2.
+signoff: layout eco-handoff eco-equivalence grade-handoff grade-equivalence
 	status=0; signoff run signoff/$(BLOCK).toml --out build/signoff/full || status=$$?; \
 	  $(MAKE) own-checks || status=1; \
 	  signoff run signoff/$(BLOCK)_eco1.toml --out build/signoff/eco1 || status=$$?; \
-	  $(MAKE) eco-own-checks || status=1; exit $$status
+	  $(MAKE) eco-own-checks || status=1; \
+	  signoff run $(GRADE_CONFIG) --out build/signoff/$(BLOCK)_1200 || status=$$?; \
+	  $(MAKE) grade-own-checks grade-changes || status=1; exit $$status
 
 # OWN CHECKS
 # Scan shift, four-state reset, clock tree, cell shares and the hand-off views
@@ -610,7 +614,7 @@ runs/r11_eco1_cells.png: $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.gds $(F
 # release 1.0. Its stages are the release 1.0 rules, run in a sub-make with the
 # grade's constraints, schedule, settings and build folder, and with the pins
 # copied from the release 1.0 floorplan.
-.PHONY: grade grade-ci grade-layout grade-equivalence grade-early grade-handoff grade-signoff grade-own-checks
+.PHONY: grade grade-ci grade-layout grade-equivalence grade-early grade-handoff grade-signoff grade-own-checks grade-changes
 
 GRADE_DIR := build/g1200
 GRADE_CONFIG := signoff/$(BLOCK)_1200.toml
@@ -643,8 +647,19 @@ grade-own-checks: grade-handoff
 
 grade-signoff: grade-handoff grade-equivalence
 	status=0; signoff run $(GRADE_CONFIG) --out build/signoff/$(BLOCK)_1200 || status=$$?; \
-	  $(MAKE) grade-own-checks || status=1; exit $$status
+	  $(MAKE) grade-own-checks grade-changes || status=1; exit $$status
 
 # Any other target of the grade, as grade/TARGET.
 grade/%: $(ECO_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
 	$(GRADE_MAKE) $*
+
+# The grade's views against release 1.1's, and its abstract against the
+# release 1.0 LEF that the slot keeps.
+GRADE_HANDOFF_DIR := $(GRADE_DIR)/handoff
+
+grade-changes: $(GRADE_HANDOFF_DIR)/changes.txt
+
+$(GRADE_HANDOFF_DIR)/changes.txt: grade-handoff $(ECO_HANDOFF_DIR)/manifest.txt $(FLOW_DIR)/$(BLOCK).lef scripts/handoff_changes.tcl
+	tclsh scripts/handoff_changes.tcl $(ECO_HANDOFF_DIR)/manifest.txt $(GRADE_HANDOFF_DIR)/manifest.txt \
+	  $(FLOW_DIR)/$(BLOCK).lef $(GRADE_DIR)/flow/$(BLOCK).lef $@ "release 1.1"
+	cat $@

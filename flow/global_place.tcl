@@ -17,7 +17,7 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
 # GLOBAL PLACEMENT
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density {*}$place_args
 
 # SCAN CHAINS
 source $flow_dir/scan_stitch.tcl

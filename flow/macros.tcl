@@ -90,6 +90,13 @@ set bank_x [lreplace $nominal_x 1 1 \
   [expr {$core_left + ceil(([lindex $nominal_x 1] - $core_left) / $step_um - 1e-6) * $step_um}]]
 set bank_x [lreplace $bank_x 3 3 \
   [expr {[lindex $nominal_x 2] + floor(([lindex $nominal_x 3] - [lindex $nominal_x 2]) / $step_um + 1e-6) * $step_um}]]
+
+# A grade may move bank 1 east, to face bank 2 across the bank channel, a
+# whole number of grid steps from bank 0.
+if {[info exists bank_1_beside_2] && $bank_1_beside_2} {
+  set reach [expr {[lindex $bank_x 2] - $bank_width - $bank_channel - $core_left}]
+  set bank_x [lreplace $bank_x 1 1 [expr {$core_left + floor($reach / $step_um + 1e-6) * $step_um}]]
+}
 dict for {bank inst} $banks {
   fix_macro $inst [lindex $bank_x $bank] $bank_y [lindex $reverse_orient $bank]
 }

@@ -30,6 +30,9 @@ repair_design
 # four times the unit drive, and the tree is kept out of later repair.
 set block [ord::get_db_block]
 set tree_nets [list [$block findNet scan_en]]
+if {![info exists scan_en_min_drive]} {
+  set scan_en_min_drive 4
+}
 set raised 0
 for {set index 0} {$index < [llength $tree_nets]} {incr index} {
   foreach iterm [[lindex $tree_nets $index] getITerms] {
@@ -38,15 +41,15 @@ for {set index 0} {$index < [llength $tree_nets]} {incr index} {
     if {[$iterm isOutputSignal] || ![regexp {^(BUF|INV)x(\d+)[a-z]*_ASAP7_75t_(\w+)$} $master -> kind drive flavour]} {
       continue
     }
-    if {$drive < 4} {
-      replace_cell [$inst getName] ${kind}x4_ASAP7_75t_$flavour
+    if {$drive < $scan_en_min_drive} {
+      replace_cell [$inst getName] ${kind}x${scan_en_min_drive}_ASAP7_75t_$flavour
       incr raised
     }
     lappend tree_nets [[$inst findITerm Y] getNet]
   }
 }
 set_dont_touch [get_nets [lmap net $tree_nets {$net getName}]]
-puts "scan enable tree: [llength $tree_nets] nets, $raised cells raised to x4"
+puts "scan enable tree: [llength $tree_nets] nets, $raised cells raised to x$scan_en_min_drive"
 
 detailed_placement
 check_placement -verbose

@@ -353,8 +353,21 @@ foreach chain $stitched {
 }
 set leaves [buffer_loads $scan_enable $enables 32 10.8 BUFx4_ASAP7_75t_L scan_en_leaf]
 set branches [buffer_loads $scan_enable $leaves 16 43.2 BUFx8_ASAP7_75t_L scan_en_branch]
+
+# A grade may put a trunk level between the root and the branches, so that
+# the root does not drive every branch across the die alone.
+if {[info exists scan_en_trunk_fanout]} {
+  set branches [buffer_loads $scan_enable $branches $scan_en_trunk_fanout 86.4 BUFx12_ASAP7_75t_L scan_en_trunk]
+}
 buffer_loads $scan_enable $branches [llength $branches] 1000.0 BUFx12_ASAP7_75t_L scan_en_root
-puts "scan_en drives one root, [llength $branches] branch and [llength $leaves] leaf buffers"
+if {[info exists scan_en_trunk_fanout]} {
+  foreach inst [$block getInsts] {
+    if {[regexp {^scan_en_(root|trunk)_\d+$} [$inst getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+puts "scan_en drives one root, [llength $branches] trunk or branch and [llength $leaves] leaf buffers"
 
 # SUPPLIES OF THE NEW BUFFERS
 global_connect

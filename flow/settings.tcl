@@ -93,6 +93,7 @@ set scan_twins {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # PLACEMENT
 set place_density 0.62
+set place_args {}
 # Only M6 crosses the east segment column from west to east, so lanes 0 and 2
 # load it most. It keeps less in reserve than the lower layers, where the
 # pin access of the cells and macros needs the room.

@@ -537,7 +537,7 @@ def best_longest(totals, count):
 
 def main():
     parser = argparse.ArgumentParser(description="Floorplan and scan targets of diuca_ntb; exit 1 on a miss, 2 when an input cannot be read.")
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", action="append", required=True, help="settings files, later ones override")
     parser.add_argument("--floorplan", required=True, help="DEF written before the scan swap")
     parser.add_argument("--placed", required=True, help="placed DEF with stitched chains")
     parser.add_argument("--chains", required=True, help="chain list written by the stitch")
@@ -550,7 +550,9 @@ def main():
         if not lefs:
             raise Unreadable("no LEF files (set FLOW_HOME or give --lef)")
         masters, sites = read_lefs(lefs)
-        settings = read_settings(args.settings)
+        settings = {}
+        for path in args.settings:
+            settings.update(read_settings(path))
         floorplan = Def(args.floorplan, sites)
         placed = Def(args.placed, sites)
         chains = read_chains(args.chains)

@@ -1,8 +1,11 @@
-if {[llength $argv] != 5} {
-  puts stderr "usage: tclsh handoff_changes.tcl BASE_MANIFEST MANIFEST BASE_LEF WRITTEN_LEF OUT"
+if {[llength $argv] ni {5 6}} {
+  puts stderr "usage: tclsh handoff_changes.tcl BASE_MANIFEST MANIFEST BASE_LEF WRITTEN_LEF OUT ?BASE_RELEASE?"
   exit 2
 }
-lassign $argv base_manifest manifest base_lef written_lef out
+lassign $argv base_manifest manifest base_lef written_lef out base_release
+if {$base_release eq ""} {
+  set base_release "release 1.0"
+}
 
 proc digests {path} {
   if {![file isfile $path]} {
@@ -26,7 +29,7 @@ proc digests {path} {
 
 set before [digests $base_manifest]
 set after [digests $manifest]
-set lines [list "Hand-off views against release 1.0"]
+set lines [list "Hand-off views against $base_release"]
 dict for {name digest} $after {
   if {![dict exists $before $name]} {
     puts stderr "handoff_changes: $name is not in $base_manifest"
