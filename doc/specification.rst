@@ -539,6 +539,153 @@ The analysis feeds each net where the chip's M8 straps cross the block's M7 stra
 It takes 4 mW for each segment macro and 3 mW for each reverse-table macro at full rate, both estimates (the requirements, section Floorplan), and the cells at the activity of the sustained workload run.
 The chip's drop from its bumps down to M8 adds to the block's and is not counted in the 3%.
 
+1200 MHz grade (release 1.2)
+----------------------------
+
+Some switches of the family clock the datapath at 1.2 GHz.
+Release 1.2 is a grade of release 1.1 for them: the same function from the same patched RTL (``eco/eco1.patch`` on ``rtl/``, revision 02), laid out anew at ``core_clk`` = 833 ps in the slot that chip integration has floorplanned for release 1.0.
+The outline, the pins, their order and layers, and therefore the LEF stay those of release 1.0, and the grade's frozen table holds them.
+Macro places, cells, the tree and the routes are new.
+The layouts of releases 1.0 and 1.1 stay as released, and the grade's settings, constraints, schedule and build folder stand apart from theirs.
+
+What changes
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 30 45
+
+   * - item
+     - 1125 MHz (releases 1.0, 1.1)
+     - 1200 MHz grade
+   * - ``core_clk``
+     - 889 ps
+     - 833 ps
+   * - synthesis
+     - at 889 ps
+     - of the patched copy, at 833 ps
+   * - pins
+     - placed by the pin script
+     - copied from the release 1.0 floorplan
+   * - reverse bank 1
+     - MY at x = 30.5 um, west of the middle
+     - MY beside bank 2, its pins facing bank 2 across the bank channel
+   * - placement
+     - density 0.62, stock swelling
+     - density 0.55 (the placer raises it to 0.58, the least that the cells allow), cells swell more steeply in crowded routes
+   * - segment macro offset
+     - +60 ps at SS
+     - +40 ps at SS
+   * - scan enable tree
+     - root drives the branch buffers
+     - a trunk level of six branches a buffer, root and trunk kept from resizing
+   * - hold pads from sign-off
+     - one, at lane 2's skid register
+     - none
+   * - input port buffers
+     - as placed
+     - restored after each repair where repair absorbed them
+
+Port budgets
+~~~~~~~~~~~~
+
+The chip gives each interface the same share of the period as at 1125 MHz.
+Each path is left with the period less the external delay, less 25 ps of setup uncertainty and the 5% derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - share
+     - external
+     - left inside
+   * - ``req_*`` in, ``req_ready*`` out, west
+     - 40%
+     - 333.2 ps
+     - 451 ps
+   * - ``xbar_*`` out, ``xbar_ready`` in, east
+     - 65%
+     - 541.5 ps
+     - 253 ps
+   * - ``cpl_*``, north
+     - 45%
+     - 375 ps
+     - 411 ps
+   * - ``ahb_*``, south, on ``fabric_clk``
+     -
+     - 1.8 ns
+     - 2.07 ns
+   * - ``scan_out`` of the ``core_clk`` chains in functional mode
+     - 40%
+     - 333.2 ps
+     - 451 ps
+
+The crossbar window shrinks from 272 to 253 ps and stays the tight one.
+The read pointer copies at the east edge (Port budgets above) carry it unchanged.
+
+Clock tree and schedule
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree is built as for release 1.0 (*Diuca-NTB clocking*).
+Its mean arrival at the unscheduled ``core_clk`` flops came out at 265 to 297 ps after the pin in nine placements of the grade (placement estimate), 299 ps on the first routed grade layout and 285 ps on release 1.0.
+The segment macros are the latest sinks, so their insertion is the mean plus their offset, plus up to 7 ps of build error.
+At +60 ps the first routed grade layout put ``u_lane[1].u_seg.u_ram/clk`` at 365.5 ps against the 350 ps limit.
+The offset is therefore held to
+
+   350 - 300 - 7 = 43 ps, rounded down to +40 ps at SS.
+
+It trades the R2 select into the macro address against the macro read into R3, R4 and the configuration read stage.
+The first routed grade layout, with the offset at +52.6 to +66.1 ps, timed the select path at +51 ps at SS and the read paths at +108 ps (lane 0's read into ``u_regs.g_stage[0]``) and +239 ps (into R4).
+Moving 20 ps from the one to the other leaves about +31 and +88 ps.
+Note that the read half has far more slack than the select half, at 889 ps too (+291 ps into R4 on release 1.0), so the limit on the trade is the insertion limit and not the read path.
+The segment chains stay RVT, so the FF offset follows from their cells: about 88 ps of chain on a tap 48 ps before the mean gives 0.50 x 88 - 0.57 x 48 = 17 ps at FF.
+Hold into the address and write pins then needs the 50 ps hold time of the view plus 17 ps.
+The reverse-table and free-list entries stay at 0.
+The grade's table is ``signoff/skew_schedule_1200.csv``, with the reason for each entry.
+
+Insertion, skew and schedule are checked by the same own check as release 1.0, against the grade's table.
+
+Critical paths
+~~~~~~~~~~~~~~
+
+At 833 ps a flop-to-flop path has about 767 ps after uncertainty and derate, 53 ps less than at 889 ps.
+The 1125 MHz layout stopped optimizing once a path met, so its slack at 833 ps is only a guide.
+The first grade layout (run G1, release 1.0's settings at 833 ps) met setup with +21.4 ps and hold with +4.9 ps at sign-off, worst at the ``xbar_ready`` paths into the output buffers' pointers and counts.
+The paths into the segment macros, the tag loop and the request ingress all had more.
+So the grade needs no change of architecture or pipeline, and its changes are in placement, the schedule and the routes:
+
+* Synthesis runs at 833 ps, so the shift-and-add of the segment index, the tag loop and the pointer logic are mapped for the grade's period.
+* SLVT is used only where repair finds a path that misses. Clock buffers stay SLVT as in release 1.0. No cell is swapped to SLVT by rule, and the share is counted by the own cell check.
+* The segment select and the SRAM read stay where the placer puts them beside their macros. Their slack comes from the schedule above.
+
+Floorplan
+~~~~~~~~~
+
+The die, core, rows, power grid and pins are those of release 1.0.
+The segment columns stay as they are.
+
+In release 1.0 the completion path's input stage stands in the channel between banks 0 and 1, under the west half of the north pins, and its later stages and the free list stand east of bank 1, so about 170 of its nets cross bank 1 on M6, the only horizontal layer over a bank (run 13).
+In the grade, bank 1 moves east and faces bank 2 across the 20 um bank channel, a whole number of grid steps from bank 0.
+The north band then holds bank 0 at the west edge, about 60 um of free band for the completion input stage, the allocator and the free list, banks 1 and 2 facing each other, and bank 3 at the east edge.
+The pins do not move. The first cpl_out pins stand above bank 1 and reach down over it on M5 and M7.
+Each bank keeps its orientation, its pins still face logic, and the channel checks of the floorplan check apply unchanged.
+
+At the period of the grade the timing-driven placement packs the window bank and the north band more tightly.
+The placer gets the lowest density that it accepts and steeper swelling of cells in crowded routes, to keep the global route free of overflow.
+
+Other changes
+~~~~~~~~~~~~~
+
+* Setup repair may rebuild the logic behind an input together with its port buffer, so that the port meets a gate, which sign-off's electrical check fails (run 13). After each repair on the global and the detailed routes, a buffer is put back in front of any such input.
+* The scan enable root drove all 41 branch buffers across the die, and repair sized it down to ``BUFx4``, since ``scan_en`` is constant in both modes and repair sees no slew on it. The first grade layout had 0.68 ns of slew at the branch inputs, against 0.32 ns. A trunk level of ``BUFx12`` buffers, each over six branches, goes between them, and the root and trunk buffers are kept from resizing.
+* The hold pad that release 1.0 took from its own sign-off is not carried over.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+Dynamic power scales with the clock. The macros' figures at full rate are those of the grade's limits (4.27 mW a segment macro, 3.2 mW a reverse bank), and the cells switch 6.7% more often than at 1125 MHz.
+Release 1.0 read 90.8 mW and 1.28% of drop (run 20), so the grade should read about 97 mW and 1.4%, within 3%. Both figures rest on the typical-only macro views and are estimates.
+
 Protocol models
 ---------------
 
