@@ -614,11 +614,12 @@ runs/r11_eco1_cells.png: $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.gds $(F
 # release 1.0. Its stages are the release 1.0 rules, run in a sub-make with the
 # grade's constraints, schedule, settings and build folder, and with the pins
 # copied from the release 1.0 floorplan.
-.PHONY: grade grade-ci grade-layout grade-equivalence grade-early grade-handoff grade-signoff grade-own-checks grade-changes
+.PHONY: grade grade-ci grade-layout grade-equivalence grade-early grade-handoff grade-signoff grade-own-checks grade-changes grade-pictures
 
 GRADE_DIR := build/g1200
+GRADE_DESIGN := $(GRADE_DIR)/design.json
 GRADE_CONFIG := signoff/$(BLOCK)_1200.toml
-GRADE_VARS := THREADS=4 BIG_THREADS=8 DESIGN_JSON=$(ECO_DESIGN) FUNC_SDC=constraints/1200/func.sdc SCHEDULE_CSV=signoff/skew_schedule_1200.csv \
+GRADE_VARS := THREADS=4 BIG_THREADS=8 DESIGN_JSON=$(GRADE_DESIGN) FUNC_SDC=constraints/1200/func.sdc SHIFT_SDC=constraints/1200/shift.sdc SCHEDULE_CSV=signoff/skew_schedule_1200.csv \
   FLOW_SETTINGS=flow/settings_1200.tcl PIN_DEF=$(FLOW_DIR)/2_1_floorplan.def CONFIG=$(GRADE_CONFIG) \
   WRAPPER_SDC=tests/cases/handoff_wrapper_1200.sdc SYNTH_DIR=$(GRADE_DIR)/synth FLOW_DIR=$(GRADE_DIR)/flow \
   EQ_DIR=$(GRADE_DIR)/equivalence HANDOFF_DIR=$(GRADE_DIR)/handoff OWN_DIR=$(GRADE_DIR)/own_checks \
@@ -627,19 +628,30 @@ GRADE_MAKE = $(MAKE) $(GRADE_VARS)
 
 grade: grade-handoff
 
-grade-ci: $(ECO_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
+# The grade's design file is the patched copy's, with the grade's clock and
+# constraints, so that the bench and sign-off run at 833 ps.
+$(GRADE_DESIGN): $(ECO_DESIGN)
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  clocks = [c for c in design["clocks"] if c["port"] == "core_clk"]; assert len(clocks) == 1; \
+	  clocks[0].update(period_ns=0.833, target_ns=0.833); \
+	  design["flow"]["sdc"] = ["constraints/1200/func.sdc"]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
+
+
+grade-ci: $(GRADE_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
 	$(GRADE_MAKE) synth floorplan place
 
-grade-layout: $(ECO_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
+grade-layout: $(GRADE_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
 	$(GRADE_MAKE) gds views
 
-grade-handoff: $(ECO_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
+grade-handoff: $(GRADE_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
 	$(GRADE_MAKE) handoff
 
-grade-equivalence: $(ECO_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
+grade-equivalence: $(GRADE_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
 	$(GRADE_MAKE) equivalence
 
-grade-early: $(ECO_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
+grade-early: $(GRADE_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
 	$(GRADE_MAKE) early
 
 grade-own-checks: grade-handoff
@@ -650,7 +662,7 @@ grade-signoff: grade-handoff grade-equivalence
 	  $(MAKE) grade-own-checks grade-changes || status=1; exit $$status
 
 # Any other target of the grade, as grade/TARGET.
-grade/%: $(ECO_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
+grade/%: $(GRADE_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
 	$(GRADE_MAKE) $*
 
 # The grade's views against release 1.1's, and its abstract against the
@@ -663,3 +675,15 @@ $(GRADE_HANDOFF_DIR)/changes.txt: grade-handoff $(ECO_HANDOFF_DIR)/manifest.txt 
 	tclsh scripts/handoff_changes.tcl $(ECO_HANDOFF_DIR)/manifest.txt $(GRADE_HANDOFF_DIR)/manifest.txt \
 	  $(FLOW_DIR)/$(BLOCK).lef $(GRADE_DIR)/flow/$(BLOCK).lef $@ "release 1.1"
 	cat $@
+
+# Pictures of the grade's layout, for its run record.
+.PHONY: grade-pictures
+GRADE_PICTURES := $(addprefix runs/r12_grade_,layout.png placement_units.png congestion.png)
+
+grade-pictures: $(GRADE_PICTURES)
+
+$(GRADE_PICTURES) &: $(GRADE_DIR)/flow/final.def $(GRADE_DIR)/flow/final.gds scripts/layout_pictures.py flow/settings.tcl constraints/func.sdc
+	mkdir -p $(GRADE_DIR)/pictures
+	$(PYTHON_EXE) scripts/layout_pictures.py --def $(GRADE_DIR)/flow/final.def --gds $(GRADE_DIR)/flow/final.gds \
+	  --out $(GRADE_DIR)/pictures --work $(GRADE_DIR)/pictures/work --threads $(PICTURE_THREADS) 2>&1 | tee $(GRADE_DIR)/pictures/pictures.log
+	for picture in layout placement_units congestion; do cp $(GRADE_DIR)/pictures/$$picture.png runs/r12_grade_$$picture.png; done

@@ -1,6 +1,6 @@
 include = ["signoff/diuca_ntb_1200.limits.toml", "signoff/diuca_ntb.common.toml"]
 name = "diuca_ntb_1200"
-design = "build/eco1/src/design.json"
+design = "build/g1200/design.json"
 
 [files]
 synth = "build/g1200/synth/diuca_ntb.v"
@@ -14,7 +14,7 @@ sdc = ["constraints/1200/func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/shift.sdc"]
+sdc = ["constraints/1200/shift.sdc"]
 
 # SCAN OUTPUTS IN FUNCTIONAL MODE
 [[timing.port]]
