@@ -7,6 +7,7 @@ Rows DR-01 to DR-12 come from the review of the plan, and R2-1 to R2-5 from the 
 Rows M-1 to M-3 are counterexamples that the protocol models found after the second review, and the first two changed the design.
 Rows DR-13 to DR-16 come from a review by reading of the changes made for the second review (the non-posted credit and its queues, quarantine and ``TAG_DRAIN``, the four-phase handshake, the R2 hold register and the 3DW/4DW rewrite). Each was first run as a directed bench run on the design as it stood, and each failed there.
 Rows DL-1 to DL-16 come from the review of the drop log of release 1.1 before its RTL patch was written. The reviewer had no part in the change and read only the requirements, the interface text and the plan of the change (section Drop log of the specification), and worked the meeting cases through them. DL-1 to DL-9 are faults, DL-10 to DL-16 places where the text allowed two readings. Bench runs of release 1.1 are in the patched bench (``eco/eco1.patch``).
+Rows G-1 to G-7 come from the review of the 1200 MHz grade's plan (section 1200 MHz grade of the specification), by a reviewer who had no part in it and read the requirements, the grade's limits, the plan, its constraints, skew table and settings, and the sign-off and clock reports of run 21. No row is high: the grade's layout closed with the plan's settings, and the faults were in the derivations and in one constraint file.
 
 Bench runs are named as in the bench's run list (``+test=NAME``).
 The protocol models are *tag_protocol* and *lane_pipeline*, run by ``make model``.
@@ -221,3 +222,38 @@ Layout runs are numbered as in the table of layout runs.
      - When a cut write has reached the core side under a fabric reset is not visible at the ports.
      - Both outcomes stay allowed, a clear once or not at all, and the bench accepts exactly these.
      - Bench run ``log_fabric_reset``.
+   * - G-1
+     - medium
+     - The segment offset of +40 ps allows 7 ps of chain error, but the ECO stage rebuilds a segment chain only beyond 10.3 ps (14 ps in its last rounds). A 300 ps mean with a pin 10.3 ps late gives 350.3 ps, and run 21's mean of 299.3 ps with a pin 14 ps late gives 353.3 ps.
+     - Kept at +40 ps, since the plan's settings put the mean at 263.6 ps and the worst segment pin at 306.1 ps (run 22). The specification now says that the own clock check measures insertion on every routed layout and fails it above 350 ps, and that the layout of record must show its margin.
+     - Own clock check at SS on runs 22 and 23.
+   * - G-2
+     - medium
+     - The port budget table leaves out the reference register's late clock arrival against the port register's early arrival, and the setup time. On run 21, ``xbar_ready[3]`` into ``u_lane[3].buffer_valid`` had 833 + 251.3 - 25 - 19.0 - 298.9 - 541.5 = 199.9 ps, not 253 ps, and met with +21.4 ps, the block's worst path.
+     - The specification gives the real window beside the table (about 200, 408 and 366 ps for the east, west and north groups) and names the ``xbar_ready`` paths as the grade's tightest.
+     - Sign-off slack of runs 21 to 23.
+   * - G-3
+     - low
+     - The FF offset was derived from 88 ps of chain, but a feed and a land buffer already make 108 ps, so the tap stands 68 ps before the mean and the FF offset is 0.50 x 108 - 0.57 x 68 = 15 ps, not 17.
+     - FF entry set to 15 ps with the corrected reason, and the hold need at the segment pins given as 50 ps plus 10 ps of uncertainty plus the offset.
+     - Own clock check at FF on run 23.
+   * - G-4
+     - low
+     - The plan said that moving 20 ps from the read to the select would leave about +31 and +88 ps, but a lower offset launches the read earlier, so the read paths gain: +107.7 ps at +52.6 ps becomes +120.3 ps, and the select path of lane 1 (+50.8 ps at +66.1 ps) becomes +24.7 ps.
+     - Figures corrected, lane by lane.
+     - Sign-off slack of run 23.
+   * - G-5
+     - low
+     - The grade used release 1.0's shift constraints, which bound the reset pins at 889 ps, while its functional constraints use 833 ps and the plan says that its constraints stand apart.
+     - The grade has its own shift constraints with the 833 ps bound.
+     - Run 23 and its whole sign-off.
+   * - G-6
+     - low
+     - The plan said that with bank 1 beside bank 2 no bank stands between the completion inputs and the rest of the completion path. 256 nets still cross bank 1 on M6 at its new place (97 between completion stages, 56 of bank 0), against 259 in run 21.
+     - Reason corrected: the later stages follow the ``cpl_out`` pins east, and the gain of the move is the measured fall of the first route's overflow from 35 to 8 edges (tries A and C).
+     - Tries A and C of run 21.
+   * - G-7
+     - low
+     - The plan gave the channel between banks 1 and 2 as 20 um. The grid rule gives 39 steps of 1.728 um from bank 0, x = 68.472 um, and a channel of 21.5 um.
+     - Figure corrected.
+     - Floorplan check of run 23.

@@ -623,23 +623,34 @@ Each path is left with the period less the external delay, less 25 ps of setup u
 The crossbar window shrinks from 272 to 253 ps and stays the tight one.
 The read pointer copies at the east edge (Port budgets above) carry it unchanged.
 
+A port path has less than this table gives.
+Sign-off launches the external delay from the late clock arrival at the reference register and captures at the early arrival at the port register, and the capturing flop takes its setup time.
+On the first grade layout at SS these took 48 ps and 19 ps from the ``xbar_ready`` window, so the path from ``xbar_ready[3]`` into ``u_lane[3].buffer_valid`` had 200 ps, used 178.5 ps (a port buffer and four gates) and met with +21.4 ps, the block's worst.
+The ``req_*`` and ``cpl_*`` groups have about 408 and 366 ps on the same count.
+
 Clock tree and schedule
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The tree is built as for release 1.0 (*Diuca-NTB clocking*).
 Its mean arrival at the unscheduled ``core_clk`` flops came out at 265 to 297 ps after the pin in nine placements of the grade (placement estimate), 299 ps on the first routed grade layout and 285 ps on release 1.0.
-The segment macros are the latest sinks, so their insertion is the mean plus their offset, plus up to 7 ps of build error.
+The segment macros are the latest sinks, so their insertion is the mean plus their offset plus the error of their chain.
+The chains are built to 7 ps, and the ECO stage rebuilds a chain only when its pin is more than 10.3 ps off (14 ps in its last rounds).
 At +60 ps the first routed grade layout put ``u_lane[1].u_seg.u_ram/clk`` at 365.5 ps against the 350 ps limit.
-The offset is therefore held to
+The offset is held to
 
    350 - 300 - 7 = 43 ps, rounded down to +40 ps at SS.
 
+A pin left 10 to 14 ps late on a 300 ps mean would still pass the limit, so the own clock check measures insertion on every routed layout and fails it above 350 ps.
+The grade's layout of record must show its own margin there.
+
 It trades the R2 select into the macro address against the macro read into R3, R4 and the configuration read stage.
-The first routed grade layout, with the offset at +52.6 to +66.1 ps, timed the select path at +51 ps at SS and the read paths at +108 ps (lane 0's read into ``u_regs.g_stage[0]``) and +239 ps (into R4).
-Moving 20 ps from the one to the other leaves about +31 and +88 ps.
+The first routed grade layout, with the offsets at +52.6 to +66.1 ps, timed the select path at +50.8 ps at SS (lane 1, offset +66.1 ps) and the read paths at +107.7 ps (lane 0's read into ``u_regs.g_stage[0]``, offset +52.6 ps) and +239.2 ps (lane 2 into R4, offset +64.7 ps).
+At +40 ps these become about +24.7, +120.3 and +263.9 ps.
 Note that the read half has far more slack than the select half, at 889 ps too (+291 ps into R4 on release 1.0), so the limit on the trade is the insertion limit and not the read path.
-The segment chains stay RVT, so the FF offset follows from their cells: about 88 ps of chain on a tap 48 ps before the mean gives 0.50 x 88 - 0.57 x 48 = 17 ps at FF.
-Hold into the address and write pins then needs the 50 ps hold time of the view plus 17 ps.
+The segment chains stay RVT, so the FF offset follows from their cells.
+A feed and a land buffer make at least 108 ps of chain, which for +40 ps stands on a tap 68 ps before the mean, and gives 0.50 x 108 - 0.57 x 68 = 15 ps at FF.
+Each delay cell in the chain lowers it by about 2 ps.
+Hold into the address and write pins then needs the 50 ps hold time of the view, the 10 ps of hold uncertainty and the 15 ps offset.
 The reverse-table and free-list entries stay at 0.
 The grade's table is ``signoff/skew_schedule_1200.csv``, with the reason for each entry.
 
@@ -665,13 +676,17 @@ The die, core, rows, power grid and pins are those of release 1.0.
 The segment columns stay as they are.
 
 In release 1.0 the completion path's input stage stands in the channel between banks 0 and 1, under the west half of the north pins, and its later stages and the free list stand east of bank 1, so about 170 of its nets cross bank 1 on M6, the only horizontal layer over a bank (run 13).
-In the grade, bank 1 moves east and faces bank 2 across the 20 um bank channel, a whole number of grid steps from bank 0.
-The north band then holds bank 0 at the west edge, about 60 um of free band for the completion input stage, the allocator and the free list, banks 1 and 2 facing each other, and bank 3 at the east edge.
+In the grade, bank 1 moves east and faces bank 2 across a channel of 21.5 um, at least the 20 um bank channel and a whole number of 1.728 um grid steps (39) from bank 0, at x = 68.472 um.
+The north band then holds bank 0 at the west edge, 59 um of free band for the completion input stage, the allocator and the free list, banks 1 and 2 facing each other, and bank 3 at the east edge.
+The move does not take the completion path off a bank.
+The later stages follow the ``cpl_out`` pins and banks 2 and 3 to the east, so 256 nets still cross bank 1 on M6 at its new place (97 of them between completion stages, 56 of bank 0), against 259 in the first grade layout.
+What the move gains is measured: the first global route fell from 35 overflowing gcell edges (try A) to 8 (try C).
 The pins do not move. The first cpl_out pins stand above bank 1 and reach down over it on M5 and M7.
 Each bank keeps its orientation, its pins still face logic, and the channel checks of the floorplan check apply unchanged.
 
-At the period of the grade the timing-driven placement packs the window bank and the north band more tightly.
-The placer gets the lowest density that it accepts and steeper swelling of cells in crowded routes, to keep the global route free of overflow.
+At the period of the grade the timing-driven placement packs the window bank and the north band more tightly, and the first grade layout overflowed 69 gcell edges before detailed routing, most of them in the middle of the window bank.
+The placer gets the lowest density that it accepts and steeper swelling of cells in crowded routes.
+That takes the global route that detailed routing starts from down to 2 gcell edges over by one track each, against 69. The target of no overflow is still open, for the reasons and tries in the record of runs 21 to 24.
 
 Other changes
 ~~~~~~~~~~~~~
@@ -679,6 +694,7 @@ Other changes
 * Setup repair may rebuild the logic behind an input together with its port buffer, so that the port meets a gate, which sign-off's electrical check fails (run 13). After each repair on the global and the detailed routes, a buffer is put back in front of any such input.
 * The scan enable root drove all 41 branch buffers across the die, and repair sized it down to ``BUFx4``, since ``scan_en`` is constant in both modes and repair sees no slew on it. The first grade layout had 0.68 ns of slew at the branch inputs, against 0.32 ns. A trunk level of ``BUFx12`` buffers, each over six branches, goes between them, and the root and trunk buffers are kept from resizing.
 * The hold pad that release 1.0 took from its own sign-off is not carried over.
+* The grade has its own shift-mode constraints, which bound the reset pins by the grade's 833 ps period as the functional ones do.
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
