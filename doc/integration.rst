@@ -454,6 +454,34 @@ On run 12 both SDCs read cleanly and every figure is equal.
      - 5611.355 ps, 98.229 ps
      - 31,669
 
+1200 MHz grade
+--------------
+
+Release 1.2 is a grade of release 1.1 for switches that clock the datapath at 1.2 GHz (``core_clk`` = 833 ps).
+It has release 1.1's function and registers, and it drops into the same slot: the outline, the pins, their order and layers, and the LEF are release 1.0's, so the chip's floorplan and its routes to the block stay as they are.
+The cells, the macro places, the clock tree and the routes are a new layout.
+``make grade-handoff`` puts its views in ``build/g1200/handoff``, and ``make grade-changes`` compares each of them with release 1.1's in ``build/g1200/handoff/changes.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - against release 1.1
+   * - ``diuca_ntb.lef``
+     - the same file, since the abstract written from the grade's layout equals release 1.0's LEF
+   * - ``diuca_ntb.gds``, ``diuca_ntb.v``, ``diuca_ntb.spef``
+     - renewed, a new layout
+   * - ``diuca_ntb_slow.lib``, ``diuca_ntb_fast.lib``
+     - renewed, timed at 833 ps with the grade's port budgets
+   * - ``diuca_ntb_func.sdc``, ``diuca_ntb_shift.sdc``
+     - renewed, the grade's constraints
+
+The chip times the grade with its own views and constraints.
+Its port budgets keep the shares of the period that the chip gives each interface: 40% at the west edge (333.2 ps), 65% at the east edge (541.5 ps), 45% at the north edge (375 ps), and 1.8 ns on ``fabric_clk`` at the south edge as before.
+The reset pins are bounded by one period of 833 ps in both modes.
+The grade's insertion at the ``core_clk`` pin is lower than release 1.0's (306.1 ps against 345.1 ps at the segment macros at SS, run 25), and its Liberty views carry its own clock arrivals.
+Power rises with the clock, to 95.9 mW in the workload run of run 25 against 90.7 mW for release 1.0, and the drop reads 1.19% on VDD and 1.03% on VSS with the same M8 feeds (estimates, see Estimates).
+
 Estimates
 ---------
 

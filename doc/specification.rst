@@ -641,7 +641,7 @@ The offset is held to
    350 - 300 - 7 = 43 ps, rounded down to +40 ps at SS.
 
 A pin left 10 to 14 ps late on a 300 ps mean would still pass the limit, so the own clock check measures insertion on every routed layout and fails it above 350 ps.
-The grade's layout of record must show its own margin there.
+The grade's layout of record must show its own margin there. Run 25 reaches its unscheduled flops 263.6 ps after the pin and its latest segment pin at 306.1 ps.
 
 It trades the R2 select into the macro address against the macro read into R3, R4 and the configuration read stage.
 The first routed grade layout, with the offsets at +52.6 to +66.1 ps, timed the select path at +50.8 ps at SS (lane 1, offset +66.1 ps) and the read paths at +107.7 ps (lane 0's read into ``u_regs.g_stage[0]``, offset +52.6 ps) and +239.2 ps (lane 2 into R4, offset +64.7 ps).

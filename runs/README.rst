@@ -197,6 +197,51 @@ Placement and global-route figures come from the router's estimates, extracted f
      - 0
      - 0 (drc passed, 59 of 294 windows)
      - 14,114
+   * - 21
+     - 1200 MHz grade with release 1.0's settings, slack and electrical sign-off: electrical failed (scan enable slew), own clock check failed (insertion 365.5 ps); tries A to K to the global route (``r12_grade_1200.rst``)
+     - +21.4 (sign-off)
+     - 0.0
+     - +4.9 (sign-off, FF)
+     - 66 (69 after repair)
+     - 0
+     - not run
+     - 13,952
+   * - 22
+     - grade with the plan's settings, slack and electrical sign-off and own clock and cell checks passed
+     - +32.4 (sign-off)
+     - 0.0
+     - +4.3 (sign-off, FF)
+     - 5 (2 after repair)
+     - 0
+     - not run
+     - 13,819
+   * - 23
+     - grade with the review's fixes (own shift constraints, FF offset 15 ps), GDS
+     - +27.1 (extracted)
+     - 0.0
+     - +4.3 (extracted, FF)
+     - 5 (2 after repair)
+     - 0
+     - not run
+     - not measured
+   * - 24
+     - grade with try K's placement, GDS, not taken
+     - +4.6 (extracted)
+     - 0.0
+     - +4.7 (extracted, FF)
+     - 2 (1 after repair)
+     - 0
+     - not run
+     - not measured
+   * - 25
+     - grade, working build with run 23's settings and the grade's design file, whole sign-off with ``--record``: SIGNOFF PASS, ten own checks passed
+     - +32.4 (sign-off)
+     - 0.0
+     - +4.3 (sign-off, FF)
+     - 5 (2 after repair)
+     - 0
+     - 0 (drc passed, 59 of 294 windows)
+     - 13,819
 
 Runs 1 to 3 time the functional mode only. Runs 4 and later time both modes at both corners in every stage after the clock tree, and their WNS is the worst of the four.
 The cell area counts standard cells without taps and fill. The macros add 3,853 um2.
@@ -216,6 +261,7 @@ Records:
 - ``r9_allocator_region.rst``: run 13, the allocator's write side held by the north band, which halved the overflow and missed two clock targets.
 - ``r10_release.rst``: run 14, the release run of 1.0 from a clean checkout, the same layout as run 12.
 - ``r11_eco1.rst``: runs 15 to 18, release 1.1 as an ECO on the 1.0 layout: the patch, the refused reuse, the clock of the new gate, and the goal on rerouted nets with the held route of runs 17 and 18, with ``r11_eco1_cells.png``, the cells that the ECO added (``make eco-pictures``).
+- ``r12_grade_1200.rst``: runs 21 to 25, the 1200 MHz grade of release 1.2: release 1.0's settings at 833 ps, the tries to the global route, the plan's and the review's settings, and the sign-off of run 25, with ``r12_grade_layout.png``, ``r12_grade_placement_units.png`` and ``r12_grade_congestion.png`` (``make grade-pictures``).
 
 Pictures of run 14, which are the same files as run 12's, made by ``make pictures`` (``scripts/layout_pictures.py``):
 
