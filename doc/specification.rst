@@ -686,7 +686,7 @@ Each bank keeps its orientation, its pins still face logic, and the channel chec
 
 At the period of the grade the timing-driven placement packs the window bank and the north band more tightly, and the first grade layout overflowed 69 gcell edges before detailed routing, most of them in the middle of the window bank.
 The placer gets the lowest density that it accepts and steeper swelling of cells in crowded routes.
-That takes the global route that detailed routing starts from down to 2 gcell edges over by one track each, against 69. The target of no overflow is still open, for the reasons and tries in the record of runs 21 to 24.
+That takes the global route that detailed routing starts from down to 2 gcell edges over by one track each, against 69. The target of no overflow is still open, for the reasons and tries in the record of runs 21 to 25.
 
 Other changes
 ~~~~~~~~~~~~~

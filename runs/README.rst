@@ -198,7 +198,7 @@ Placement and global-route figures come from the router's estimates, extracted f
      - 0 (drc passed, 59 of 294 windows)
      - 14,114
    * - 21
-     - 1200 MHz grade with release 1.0's settings, slack and electrical sign-off: electrical failed (scan enable slew), own clock check failed (insertion 365.5 ps); tries A to K to the global route (``r12_grade_1200.rst``)
+     - 1200 MHz grade with release 1.0's settings, slack and electrical sign-off: electrical failed (scan enable slew), own clock check failed (insertion 365.5 ps); tries A to M3 to the global route (``r12_grade_1200.rst``)
      - +21.4 (sign-off)
      - 0.0
      - +4.9 (sign-off, FF)

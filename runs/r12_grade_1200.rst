@@ -109,10 +109,29 @@ Overflow is in gcell edges, first route and after the repair. The mean is the tr
      - +18.6
      - +5.3
      - 273
+   * - M1
+     - I, and routing demand aimed at 0.95, with the grade's shift constraints
+     - 3, 3
+     - +23.4
+     - +6.4
+     - 274
+   * - M2
+     - I, and routes looked at from a placement overflow of 0.4 instead of 0.3, with the grade's shift constraints
+     - 14, 1
+     - +9.0
+     - +5.9
+     - 302
+   * - M3
+     - I, and swelling cells held to a local density of 0.9, with the grade's shift constraints
+     - 5, 2
+     - +21.5
+     - +7.5
+     - 265
 
 * The density and the move of bank 1 gave most of the gain. Moving the clock mux to the pin made the tree longer, not shorter, and was dropped.
 * D differs from A only by the scan enable trunk, yet its placement came out otherwise. The spread between runs of one setting is of the same order as the gain of each swelling setting.
 * F and K ended with no overflow before detailed routing, F with the weakest setup and K at +18.6 ps. Both tries ran with the release 1.0 shift constraints, before the review (row G-5) gave the grade its own.
+* M1 to M3 were run after run 25, with the grade's own constraints. None ended without overflow, and M3's cap changed nothing against I.
 
 Runs 22 to 25
 -------------
