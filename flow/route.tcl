@@ -16,7 +16,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 dict for {layer adjustment} $layer_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -congestion_report_file $build_dir/5_congestion.rpt -verbose
+global_route -congestion_report_file $build_dir/5_congestion.rpt -verbose {*}$global_route_args
 
 estimate_parasitics -global_routing
 report_scenes

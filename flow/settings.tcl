@@ -99,6 +99,9 @@ set place_args {}
 # pin access of the cells and macros needs the room.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.15 M7 0.15}
 
+# ROUTING
+set global_route_args {}
+
 # SPEED GRADE
 # A grade of the block keeps these settings and overrides some of them from a
 # file of its own, which the build names.

@@ -28,3 +28,11 @@ set place_args {-routability_inflation_ratio_coef 3 -routability_max_inflation_r
 # free list. The first global route fell from 35 overflowing
 # edges to 8 (tries A and C of run 21).
 set bank_1_beside_2 1
+
+# ROUTING
+# At 833 ps most nets in the window bank and the north band are near-critical.
+# Weighted by slack, the global route keeps them on their shortest gcells,
+# and 2 edges stayed one track over the routing aim after repair (run 25).
+# Routed by congestion alone, the same placement ends with none, for 5 ps of
+# setup at global route (try N1).
+set global_route_args {-critical_nets_percentage 0}
