@@ -247,13 +247,14 @@ model:
 # The sign-off's own failures stop nothing here, so the own checks always
 # write their figures, and the target fails when either fails.
 # Release 1.0 is built and signed off first, then the ECO of release 1.1 on it,
-# then the 1200 MHz grade of release 1.2.
+# then the 1200 MHz grade of release 1.2. A release run records the grade's
+# figures with GRADE_SIGNOFF_FLAGS=--record.
 signoff: layout eco-handoff eco-equivalence grade-handoff grade-equivalence
 	status=0; signoff run signoff/$(BLOCK).toml --out build/signoff/full || status=$$?; \
 	  $(MAKE) own-checks || status=1; \
 	  signoff run signoff/$(BLOCK)_eco1.toml --out build/signoff/eco1 || status=$$?; \
 	  $(MAKE) eco-own-checks || status=1; \
-	  signoff run $(GRADE_CONFIG) --out build/signoff/$(BLOCK)_1200 || status=$$?; \
+	  signoff run $(GRADE_CONFIG) $(GRADE_SIGNOFF_FLAGS) --out build/signoff/$(BLOCK)_1200 || status=$$?; \
 	  $(MAKE) grade-own-checks grade-changes || status=1; exit $$status
 
 # OWN CHECKS
@@ -280,11 +281,14 @@ OWN_SPEF_fast ?= $(FLOW_DIR)/final.spef
 OWN_PASSES := $(addprefix $(OWN_DIR)/,scan_shift.pass xprop.pass clocks_slow.pass clocks_fast.pass cells.pass \
   handoff_slow.pass handoff_fast.pass handoff_gds.pass handoff_sdc_func.pass handoff_sdc_shift.pass)
 
+# Each check writes files of its own, so three run side by side.
+OWN_JOBS ?= 3
+
 # No own check reads clock-path slew, so a limit on it in the constraints
 # stops the target until one does.
 own-checks:
 	@! grep -rn -e '-clock_path' constraints || { echo "own-checks: the constraints limit clock-path slew and no own check measures it"; exit 1; }
-	$(MAKE) --keep-going $(OWN_PASSES)
+	$(MAKE) -j $(OWN_JOBS) --keep-going $(OWN_PASSES)
 
 $(OWN_DIR)/scan_shift.stamp: FORCE
 	@$(STAMP) $@ "$(shell iverilog -V 2>&1 | head -n 1)" $(OWN_NETLIST) $(OWN_CHAINS) $(wildcard models/*.sv) scripts/check_scan_shift.tcl scripts/check_scan_shift.sv
