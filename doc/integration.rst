@@ -479,8 +479,8 @@ The cells, the macro places, the clock tree and the routes are a new layout.
 The chip times the grade with its own views and constraints.
 Its port budgets keep the shares of the period that the chip gives each interface: 40% at the west edge (333.2 ps), 65% at the east edge (541.5 ps), 45% at the north edge (375 ps), and 1.8 ns on ``fabric_clk`` at the south edge as before.
 The reset pins are bounded by one period of 833 ps in both modes.
-The grade's insertion at the ``core_clk`` pin is lower than release 1.0's (306.1 ps against 345.1 ps at the segment macros at SS, run 25), and its Liberty views carry its own clock arrivals.
-Power rises with the clock, to 95.9 mW in the workload run of run 25 against 90.7 mW for release 1.0, and the drop reads 1.19% on VDD and 1.03% on VSS with the same M8 feeds (estimates, see Estimates).
+The grade's insertion at the ``core_clk`` pin is lower than release 1.0's (307.2 ps against 345.1 ps at the segment macros at SS, run 27), and its Liberty views carry its own clock arrivals.
+Power rises with the clock, to 95.9 mW in the workload run of run 27 against 90.7 mW for release 1.0, and the drop reads 1.19% on VDD and 1.03% on VSS with the same M8 feeds (estimates, see Estimates).
 
 Estimates
 ---------

@@ -8,18 +8,20 @@ Release 1.2 is a 1.2 GHz grade of release 1.1 (``core_clk`` = 833 ps) for the sw
 It has release 1.1's function from the same patched RTL, revision 02 in ``ID``, and drops into the slot of release 1.0: the outline, the pins, their order and layers, and the LEF are release 1.0's, which the grade's frozen check confirms.
 Its layout is new, with its own settings, constraints, skew table and build folder (section 1200 MHz grade of *Diuca-NTB specification*), and ``make signoff`` builds and signs off releases 1.0, 1.1 and 1.2 in turn.
 The figures, the run that made them and whether the grade is signed off are in the README and in ``runs/r12_grade_1200.rst``.
+Run 27, ``make signoff`` in a clean checkout of commit 086f7b9, gave SIGNOFF PASS for all three configurations, with all ten own checks on each layout, and the grade's run with ``--release`` passed on the same build, so release 1.2 is signed off.
 
 * ``make grade-handoff`` writes the grade's views, and ``build/g1200/handoff/changes.txt`` lists which of them differ from release 1.1's: all but the LEF.
 * The port budgets keep the shares of the period that the chip gives each interface (40%, 65% and 45% of 833 ps, and 1.8 ns on ``fabric_clk``).
 * Reverse-table bank 1 stands beside bank 2, facing it, instead of west of the middle of the north band.
+* The global route is not weighted by slack.
 * The segment macros are clocked 40 ps after the mean at SS (60 ps in releases 1.0 and 1.1), so that they stay within the 350 ps insertion limit.
 
 Release 1.2 keeps every limitation of releases 1.0 and 1.1. In addition:
 
-* The grade is not signed off yet. Its working build (run 25) gave SIGNOFF PASS and passed the ten own checks, but ``make signoff`` has not yet run with it from a clean checkout.
-* The global route that detailed routing starts from keeps 2 gcell edges over by one track (listed in ``signoff/pending``). Detailed routing leaves no marker.
-* The port windows inside the block are smaller than at 1125 MHz: about 200 ps for ``xbar_ready`` into the output buffers' pointers and counts, which met with +32.4 ps in run 25 but is the block's tightest path.
-* Power rises to about 95.9 mW in the workload run (90.7 mW for release 1.0), and the drop to 1.19% on VDD, both estimates on the typical-only macro views.
+* The global route has no overflow before detailed routing only because the grade routes by congestion alone, and on two other placements that setting left 1 and 5 gcell edges over. A change to the grade's netlist or placement must be judged at the global route again.
+* Hold at FF is +1.5 ps in shift mode on ``xbar_ready[0]``, the thinnest margin of the three releases.
+* The port windows inside the block are smaller than at 1125 MHz: about 200 ps for ``xbar_ready`` into the output buffers' pointers and counts, which met with +38.0 ps in run 27 but is the block's tightest path.
+* Power rises to about 95.9 mW in the workload run (90.7 mW for release 1.0), with a drop of 1.19% on VDD, both estimates on the typical-only macro views.
 
 Release 1.1
 -----------

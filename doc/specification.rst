@@ -641,7 +641,7 @@ The offset is held to
    350 - 300 - 7 = 43 ps, rounded down to +40 ps at SS.
 
 A pin left 10 to 14 ps late on a 300 ps mean would still pass the limit, so the own clock check measures insertion on every routed layout and fails it above 350 ps.
-The grade's layout of record must show its own margin there. Run 25 reaches its unscheduled flops 263.6 ps after the pin and its latest segment pin at 306.1 ps.
+The grade's layout of record must show its own margin there. Run 27 reaches its unscheduled flops 265.0 ps after the pin and its latest segment pin at 307.2 ps.
 
 It trades the R2 select into the macro address against the macro read into R3, R4 and the configuration read stage.
 The first routed grade layout, with the offsets at +52.6 to +66.1 ps, timed the select path at +50.8 ps at SS (lane 1, offset +66.1 ps) and the read paths at +107.7 ps (lane 0's read into ``u_regs.g_stage[0]``, offset +52.6 ps) and +239.2 ps (lane 2 into R4, offset +64.7 ps).
@@ -686,7 +686,10 @@ Each bank keeps its orientation, its pins still face logic, and the channel chec
 
 At the period of the grade the timing-driven placement packs the window bank and the north band more tightly, and the first grade layout overflowed 69 gcell edges before detailed routing, most of them in the middle of the window bank.
 The placer gets the lowest density that it accepts and steeper swelling of cells in crowded routes.
-That takes the global route that detailed routing starts from down to 2 gcell edges over by one track each, against 69. The target of no overflow is still open, for the reasons and tries in the record of runs 21 to 25.
+That takes the global route that detailed routing starts from down to 2 gcell edges over by one track each, against 69.
+The last two lie where most nets are near-critical, and a global route weighted by slack keeps those nets on their shortest gcells however many rounds it runs.
+The grade therefore routes globally by congestion alone, and on its layout of record the route after repair has no edge over, for about 5 ps of setup at the global route (try N1 in the record of the grade's runs).
+The setting is no cure in general: two other placements kept 1 and 5 edges with it.
 
 Other changes
 ~~~~~~~~~~~~~

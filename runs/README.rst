@@ -242,6 +242,24 @@ Placement and global-route figures come from the router's estimates, extracted f
      - 0
      - 0 (drc passed, 59 of 294 windows)
      - 13,819
+   * - 26
+     - grade, working build, run 25's placement routed globally without slack weighting, slack and electrical sign-off
+     - +38.0 (sign-off)
+     - 0.0
+     - +1.5 (sign-off, FF)
+     - 2 (0 after repair)
+     - 0
+     - not run
+     - 13,904
+   * - 27
+     - ``make signoff`` in a clean checkout of commit 086f7b9: releases 1.0 and 1.1 byte for byte, the grade equal to run 26, SIGNOFF PASS for all three with ``--record`` for the grade, ten own checks passed on each
+     - +38.0 (sign-off)
+     - 0.0
+     - +1.5 (sign-off, FF)
+     - 2 (0 after repair)
+     - 0
+     - 0 (drc passed, 59 of 294 windows)
+     - 13,904
 
 Runs 1 to 3 time the functional mode only. Runs 4 and later time both modes at both corners in every stage after the clock tree, and their WNS is the worst of the four.
 The cell area counts standard cells without taps and fill. The macros add 3,853 um2.
@@ -261,7 +279,7 @@ Records:
 - ``r9_allocator_region.rst``: run 13, the allocator's write side held by the north band, which halved the overflow and missed two clock targets.
 - ``r10_release.rst``: run 14, the release run of 1.0 from a clean checkout, the same layout as run 12.
 - ``r11_eco1.rst``: runs 15 to 18, release 1.1 as an ECO on the 1.0 layout: the patch, the refused reuse, the clock of the new gate, and the goal on rerouted nets with the held route of runs 17 and 18, with ``r11_eco1_cells.png``, the cells that the ECO added (``make eco-pictures``).
-- ``r12_grade_1200.rst``: runs 21 to 25, the 1200 MHz grade of release 1.2: release 1.0's settings at 833 ps, the tries to the global route, the plan's and the review's settings, and the sign-off of run 25, with ``r12_grade_layout.png``, ``r12_grade_placement_units.png`` and ``r12_grade_congestion.png`` (``make grade-pictures``).
+- ``r12_grade_1200.rst``: runs 21 to 27, the 1200 MHz grade of release 1.2: release 1.0's settings at 833 ps, the tries to the global route, the plan's and the review's settings, the sign-off of run 25, the route without slack weighting (run 26) and the release run from a clean checkout (run 27), with ``r12_grade_layout.png``, ``r12_grade_placement_units.png`` and ``r12_grade_congestion.png`` (``make grade-pictures``).
 
 Pictures of run 14, which are the same files as run 12's, made by ``make pictures`` (``scripts/layout_pictures.py``):
 

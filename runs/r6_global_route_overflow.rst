@@ -222,7 +222,6 @@ Run 10 was built with ``make route`` from the synthesized netlist in an empty ``
 
    func_slow    setup     10.3 ps  hold     21.4 ps
    func_fast    setup    114.7 ps  hold      6.0 ps
-   [INFO DRT-0199]   Number of violations = 0.
 
 The floorplan check passed on run 10's placement. After ``make layout`` the sign-off ran its slack and electrical checks on the new layout.
 

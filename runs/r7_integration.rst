@@ -15,13 +15,7 @@ Two builds of the new RTL on run 9's floorplan came first and were not recorded 
 Global route
 ------------
 
-.. code-block:: text
-
-   [INFO GRT-9010] 12 gcell edges exceed the adjusted capacity by 12 tracks; all have free tracks.
-   [INFO GRT-9010] 5 gcell edges exceed the adjusted capacity by 5 tracks; all have free tracks.
-   [INFO DRT-0199]   Number of violations = 0.
-
-The repair on the global routes brought the 12 edges of the first route down to 5, one track each, and detailed routing left no marker.
+The repair on the global routes brought the 12 edges of the first route down to 5, one track each, and detailed routing left no marker (the router's lines are in ``tools/log_excerpts.rst``).
 Four of the five lie over reverse bank 1, next to its pin edge, on M6 (capacity 7, usage 8).
 The nets there are the table's write data, which the allocator sends to all four banks, so the nets to bank 0 cross bank 1 where M6 is the only horizontal layer.
 The fifth is in lane 3, east of SEG3.

@@ -94,9 +94,6 @@ A short stage step that puts a buffer back in front of any such input fixed that
 
 .. code-block:: text
 
-   [INFO GRT-9010] 6 gcell edges exceed the adjusted capacity by 6 tracks; all have free tracks.
-   [INFO GRT-9010] 2 gcell edges exceed the adjusted capacity by 2 tracks; all have free tracks.
-   [INFO DRT-0199]   Number of violations = 0.
    PASS  electrical   13 of 13 items passed, 290 s
    PASS  slack        36 of 36 items passed, 291 s
    figures: period_ns=0.889 setup_slack_ns=0.011957 hold_slack_ns=0.003108

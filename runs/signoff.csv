@@ -34,16 +34,16 @@ diuca_ntb-eco1,wire_length_um,768998
 diuca_ntb_1200,bench_completions_per_cycle,1
 diuca_ntb_1200,bench_np_reads_per_cycle,1
 diuca_ntb_1200,bench_requests_per_cycle,4
-diuca_ntb_1200,cell_area_um2,13818.9
+diuca_ntb_1200,cell_area_um2,13904.4
 diuca_ntb_1200,core_area_um2,27057.4
 diuca_ntb_1200,die_area_um2,27787.7
 diuca_ntb_1200,excepted_endpoints,164
 diuca_ntb_1200,exceptions,15
-diuca_ntb_1200,hold_slack_ns,0.004341
+diuca_ntb_1200,hold_slack_ns,0.00145
 diuca_ntb_1200,max_delays_ns,0.833
 diuca_ntb_1200,period_ns,0.833
-diuca_ntb_1200,power_mw,95.8729
-diuca_ntb_1200,setup_slack_ns,0.032365
+diuca_ntb_1200,power_mw,95.9491
+diuca_ntb_1200,setup_slack_ns,0.037959
 diuca_ntb_1200,synth_cells,64987
 diuca_ntb_1200,timed_endpoints,87106
-diuca_ntb_1200,wire_length_um,759799
+diuca_ntb_1200,wire_length_um,759525
