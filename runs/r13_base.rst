@@ -72,12 +72,17 @@ They differ from the layout of record in the clock gate and XOR flavor only.
      - B, and placement held to half density in a 4 um band beyond the halo in front of every macro's pins
      - not routed
      - not read: worst slack at global placement -320 ps, against run 30's -138 ps
+   * - J
+     - run 30's placement, with each scan chain run through its slab one macro column at a time, so that it crosses each macro once rather than in every band of two rows
+     - 6, 3
+     - +19.7
 
 * C and D place the logic without the spares, and both crowd the same gcells (x 36 to 39 um, y 108 to 110 um, in lane 2 east of the west segment column), which is where run 29 kept two of its three edges. The crowding comes from the base's own placement, which differs from the grade's by the revision cells and the read data logic around them.
 * D moved clusters to where the placement was least dense, which is where the routability-driven placement had already spread the logic out of crowded routes, and made the overflow worse.
 * E and F gain nothing over B, and G moved 16 clusters to fill holes elsewhere.
 * B's rule is the plan's, since it is the simplest and routed best.
-* H and I came after run 30, on the working build of commit a06f1bd, to the global route only. H shows that the router alone does not clear run 30's last two edges: its first route stops after nine rounds with 11 edges whatever the limit, and every later update ends at the same 2 edges (``tools/log_excerpts.rst``). Both lie where the only horizontal layer over a macro (M6) meets a macro's pin face or the 1.2 um strip above the reverse banks: reverse bank 3's read data crosses bank 2 to the read multiplexer between banks 1 and 2, and the ports above bank 1 are reached along the strip from their buffers west of it.
+* H, I and J came after run 30, on the working build of commit a06f1bd, to the global route only. H shows that the router alone does not clear run 30's last two edges: its first route stops after nine rounds with 11 edges whatever the limit, and every later update ends at the same 2 edges (``tools/log_excerpts.rst``). Both lie where the only horizontal layer over a macro (M6) meets a macro's pin face or the 1.2 um strip above the reverse banks: reverse bank 3's read data crosses bank 2 to the read multiplexer between banks 1 and 2, and the ports above bank 1 are reached along the strip from their buffers west of it.
+* J: run 30's chains cross the macros in every band of two rows that holds flops on both sides, on M6, and seven such hops crossed reverse bank 1 at its north edge. Chains that cross each macro once halved the first route's overflow (6 edges), but after repair 3 edges stayed, two of them on reverse bank 2's edges, where all 64 bits of reverse bank 3's read data cross bank 2 to the read multiplexer west of it, and setup at the global route fell by 7 ps. The change was not kept.
 * I kept logic out of the macros' pin faces; the read and write logic then stood farther from its pins, global placement lost 182 ps of slack, and the bands also covered the row-end cells, which detailed placement refused. It was stopped there.
 
 Runs 29 and 30
