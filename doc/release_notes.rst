@@ -6,7 +6,7 @@ Release 1.3
 
 Release 1.3 is the 1200 MHz grade laid out again as a base for metal-only changes: release 1.1's function (revision 02 in ``ID``) at 833 ps, in release 1.0's slot with its outline, pins, pin order and LEF.
 It carries 97 clusters of spare cells (2,813 cells, 2.8% of the standard-cell area), so that a fix of up to 40 gates and 8 flops anywhere in the core finds its spares within 25 um, and takes the eight revision bits from pairs of tie cells that a change in M1 to M5 and V1 to V4 alone can step (section Metal-change base of *Diuca-NTB specification*, and the integration notes).
-Release 1.3 is not signed off. The layout of record (run 30, ``runs/r13_base.rst``) gave SIGNOFF PASS on the working build with ``--record`` and passed its eleven own checks and the revision step trial, but it keeps 2 gcell edges over by one track before detailed routing after eight attempts, which stands in ``signoff/pending``, and ``make signoff`` from a clean checkout with the base has not been run yet.
+Run 31, ``make signoff BASE_SIGNOFF_FLAGS=--release`` in a clean checkout of commit a06f1bd with an empty build folder, rebuilt releases 1.0, 1.1 and 1.2 byte for byte and signed them off again, and built the base as the same file as run 30's layout of record (``runs/r13_base.rst``): SIGNOFF PASS with ``--release`` (30 passed), eleven own checks passed, the spare check included, and the revision step trial passed. Release 1.3 is nevertheless not signed off: its global route keeps 2 gcell edges over by one track before detailed routing, against the plan's target of none, after eleven attempts. The miss stands in ``signoff/pending`` with its cause, M6 over reverse bank 2 and above reverse bank 1, and detailed routing leaves no marker.
 
 * ``make base-handoff`` writes the base's views with ``diuca_ntb_spares.csv``, the list of spare cells, and ``make base-changes`` compares them with release 1.2's.
 * ``make base-revision-trial`` steps a scratch copy of the base from revision 02 to 03 in metal, proves it with sign-off's frozen check (base layers, pins and outline kept) and reads 03 from the stepped netlist.

@@ -819,8 +819,8 @@ Place against congestion
 Release 1.2's global route is clean on its own placement only (tries N2 and N3 of its run record), and its crowded gcells are in the middle of the window bank and in the north band.
 The lattice is not thinned there, because the fix of a late bug in the allocator or the window compare is the most likely one and must find its spares.
 The spares take about 400 um2 of the free area, so the base places denser than the grade (a minimum density of 0.60 against 0.59), and the global route must be judged again on the base's own placement.
-Eight layouts were judged there: the lattice alone, the fill, clusters put in after global placement, clusters at the least dense spots, a routing aim of 0.9, a keep-out in front of the macro pins, and the layouts of record (run record of the base, runs 28 to 30).
-None reached zero overflow before detailed routing. Run 30 keeps 2 gcell edges over by one track, at reverse bank 2's pin face and on the north edge beside bank 1, and detailed routing leaves no marker. The miss stands in the pending list, and the base is not signed off while it does.
+Eleven layouts were judged there: the lattice alone, the fill, clusters put in after global placement, clusters at the least dense spots, a routing aim of 0.9, a keep-out in front of the macro pins, the layouts of record, more routing rounds, a half-density band in front of the macro pins, and chains that cross each macro once (run record of the base, runs 28 to 31).
+None reached zero overflow before detailed routing. Runs 30 and 31 keep 2 gcell edges over by one track, at reverse bank 2's pin face and on the north edge beside bank 1, and detailed routing leaves no marker. Both lie where M6 is the only horizontal layer: all of reverse bank 3's read data crosses bank 2 to the read multiplexer west of it, and the ports above bank 1 are reached along the strip above it. The miss stands in the pending list, and the base is not signed off while it does.
 
 Costs
 ~~~~~

@@ -1,4 +1,4 @@
-Runs 28 to 30: the metal-change base of release 1.3
+Runs 28 to 31: the metal-change base of release 1.3
 ===================================================
 
 The base lays out the 1200 MHz grade again with spare cells and the revision set in metal (section Metal-change base of the specification).
@@ -131,6 +131,30 @@ The whole sign-off passed every check but the record, since ``runs/signoff.csv``
 ``make base-changes`` compared the hand-off with release 1.2's: the LEF is unchanged and equal to release 1.0's, every other view is renewed, and the spare list is new.
 After the shared flow scripts changed for the base, the working build also rebuilt release 1.0's layout byte for byte (``final.def`` c14eb511...), and the grade's floorplan and placement DEFs came out the same files as run 27's.
 
+Run 31: make signoff from a clean checkout
+------------------------------------------
+
+Run 31 is ``make signoff BASE_SIGNOFF_FLAGS=--release`` in a clean checkout of commit a06f1bd with an empty build folder, on this machine, and the first whole run of the reworked target.
+It built the four layouts side by side (three jobs), proved the base equal to the patched copy, then ran one sign-off at a time, release 1.0, the ECO of release 1.1, the grade of release 1.2 and the base, each level's own checks beside the next level's sign-off, and ended with the base's own checks, its hand-off comparison and the revision step trial.
+The base's sign-off ran with ``--release``, so it is also the base's release run; its record check compared the figures with the rows that run 30 wrote.
+Commits after a06f1bd change run records, documents and the pending row only.
+
+* Layouts, 15 minutes from the start to the end of the equivalence steps: release 1.0 ``final.def`` c14eb511..., the ECO 43418d3c..., the grade df1d8b6b... and the base 872ba2cd..., each the same file as in the working build (the base's is run 30's). All equivalence steps passed, the base's three included.
+* Sign-off, 54, 50, 55 and 55 minutes:
+
+.. code-block:: text
+
+   SIGNOFF PASS diuca_ntb: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS diuca_ntb-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS diuca_ntb_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   PASS  frozen       3 of 3 items passed, 681 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS diuca_ntb_1200_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+* Own checks: ten of ten on release 1.0, on the ECO and on the grade, and eleven of eleven on the base, the spare check included (2,813 spare cells, 2.80% of the standard-cell area, a whole fix within 23.5 um of every place of the rows). ``make base-changes`` found the LEF unchanged and equal to release 1.0's, every other view renewed against release 1.2, and the spare list new. The revision step trial passed as in run 30: one net rerouted on M1 to M3, no cell changed, frozen 7 of 7 with the base layers, and ``ID`` read as 0x4E54030C.
+* The whole run took 242 minutes, against the five hours allowed, with the machine's cores mostly idle during the four sign-offs.
+* The figures equal run 30's, since the layout is the same file; the table below holds them.
+
 Against run 27, the grade of release 1.2:
 
 .. list-table::
@@ -138,7 +162,7 @@ Against run 27, the grade of release 1.2:
 
    * - figure
      - run 27 (release 1.2)
-     - run 30 (base)
+     - runs 30 and 31 (base)
    * - setup, SS, functional and shift
      - +38.0 ps, +473 ps
      - +36.8 ps, +5,565 ps (paths into chain ``D`` pins cut)
@@ -191,8 +215,9 @@ Against run 27, the grade of release 1.2:
 What failed or was not run
 --------------------------
 
-* The global route before detailed routing keeps 2 edges over, against the plan's target of none, after eight attempts. It stands in ``signoff/pending``, and the base is not signed off.
-* ``make signoff`` from a clean checkout with the base, and the base's ``--release`` run, were not run. The layout figures here come from the working build, whose releases 1.0 to 1.2 were rebuilt by run 27 and not again since the shared flow scripts changed (the grade's floorplan and placement DEFs were compared with run 27's and are the same files).
+* The global route before detailed routing keeps 2 edges over by one track, against the plan's target of none, after eleven attempts (run 28, tries B to J, runs 29 and 30). It stands in ``signoff/pending`` with its cause, and the base is not signed off while it does, though its sign-off from a clean checkout (run 31) gave SIGNOFF PASS with ``--release``.
+* Sign-off does not judge the global route; the count comes from the router's congestion report of the layout stage (``tools/log_excerpts.rst``).
 * The revision step trial ran 02 to 03 only. Bits whose base wire reaches M5 would change M4 and M5 in a step, which the named layers allow.
 * Functional hold at FF is +2.4 ps on ``req_hdr`` into lane 3's skid register, the base's thinnest margin, and the hand-off hold view of ``req_hdr[295]`` is 7.4 ps apart from flat timing, within the 10 ps tolerance.
 * The spare field is sized to a whole fix of 40 gates in the clusters' proportions. A fix that needs more of one kind, such as delay cells for a segment macro's hold, finds them farther away (review row B-2).
+* Sign-off lists mutant 94 as a survivor of the control set, as in runs 27 and 30; ``make mutant-proof`` proves it equal to the original lane, and the bench is locked.
