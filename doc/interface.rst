@@ -272,13 +272,13 @@ Non-posted headers that take tags keep their order among themselves.
 Headers of different lanes are not ordered.
 
 A lane holds at most eight non-posted headers at once, counted from the edge that takes one to the edge that writes it into the lane's output buffer.
-``req_ready_np`` is low while eight are held.
+``req_ready_np`` is low while eight are held and high while fewer are.
 A lane that takes a non-posted header in every cycle holds six, and seven once its tags come one cycle late, for example after another lane's request has won one grant.
 ``req_ready_np`` stays high through such a slip, so a single slip costs the lane no cycle.
 Each further cycle by which the lane's tags fall behind can cost it one.
 
 A header taken at edge ``n`` is offered on ``xbar_*`` from edge ``n+6`` on, when nothing stalls it.
-Stalls are ``xbar_ready`` low, a non-posted header waiting for its tag, and the single cycles taken by table writes.
+Stalls are ``xbar_ready`` low, a non-posted header waiting for its tag, a parked non-posted header that leaves ahead of it, and the single cycles taken by table writes and by ``SEG_READ``.
 With ``xbar_ready`` high and tags free, every lane takes and delivers one header a cycle.
 
 Tags
@@ -287,6 +287,7 @@ Tags
 The 512 proxy tags are each free, outstanding or quarantined.
 One tag can be taken a cycle, across the four lanes, always the lowest-numbered free tag.
 Lanes that wait for a tag are served in round-robin order.
+After a core reset lane 0 is served first.
 A tag is granted in every cycle in which a lane waits for one and a tag is free, so the block passes one non-posted header a cycle in total whenever the lanes offer that many.
 A tag becomes outstanding when it is taken, and stays so until its last completion passes, or until software releases it.
 A tag that software releases becomes quarantined.
@@ -424,11 +425,11 @@ Reserved addresses read zero and ignore writes, and writes to ``ID``, ``TAG_COUN
    * - 0x10 to 0x2C
      - ``STAGE0`` to ``STAGE7``
      - RW
-     - staging words for table commands, reset to zero
+     - staging words for table commands, cleared by a core reset
    * - 0x30
      - ``CMD``
      - WO
-     - [3:0] command, [24:16] index; reads zero
+     - [3:0] command, [24:16] index, other bits are ignored; reads zero
    * - 0x40
      - ``ERR_BAD_TYPE``
      - RW
@@ -464,6 +465,8 @@ Reserved addresses read zero and ignore writes, and writes to ``ID``, ``TAG_COUN
 
 Counters are 32 bits wide, stop at ``32'hFFFF_FFFF``, and clear on any write.
 A header is counted when it is written into its lane's output buffer, and a completion when it is dropped.
+An error header written into its lane's output buffer at edge ``n``, which is no later than the first edge at which it is offered on ``xbar_*``, shows in its counter from edge ``n+2``.
+A write that clears the counter at edge ``n+2`` or later removes it, and one at edge ``n+1`` or earlier leaves it counted.
 Several events of one cycle all count.
 A drop at edge ``n`` shows in its counter from edge ``n+3``, so the log can show a drop before its counter does.
 A write that clears the counter at edge ``n+3`` or later removes that drop from it, and one that clears it at edge ``n+2`` or earlier leaves it counted.
@@ -511,12 +514,12 @@ A write of an unknown command, or of an index beyond the table, is not served.
      - the tag becomes quarantined if it is the release target, is outstanding, and has not been retired, released or handed out again since the ``TAG_READ`` that set the target. Otherwise nothing changes. The target is cleared either way
    * - 8
      - ``TAG_DRAIN``
-     - none
+     - ignored
      - every quarantined tag becomes free. The command ends only after every completion that was in the match stage or the stage behind it when the command arrived has moved on, so a retire that such a completion issues lands first
    * - 9
      - ``TAG_READ``
      - 0 to 511
-     - ``STAGE0`` and ``STAGE1`` take the tag's reverse entry and ``STAGE2`` its state (layout below), and the tag becomes the release target
+     - ``STAGE0`` to ``STAGE2`` take the tag's reverse entry and state as they stand at one ``core_clk`` edge during the transfer (layout below), and the tag becomes the release target
 
 Window staging layout:
 
@@ -649,10 +652,10 @@ No port takes a transfer while the logic behind it is in reset.
      - effect
    * - ``core_rst_n``
      - 16 ``fabric_clk`` cycles (64 ns, 72 ``core_clk`` cycles)
-     - Every header and completion inside is lost. Windows and CAM are cleared, counters are zero, the drop log is empty and every tag is quarantined. The ready outputs are low from the second ``core_clk`` edge after the pin falls, the valid outputs from the third, and all stay low until the third edge after the pin rises. The AHB side stays live and serves no transfer while it sees the core in reset. A transfer that was waiting for the core ends with ERROR. Its effect is lost with the reset, except that a ``SEG_WRITE`` may have reached the segment table, which reset does not clear.
+     - Every header and completion inside is lost. Windows, CAM and staging words are cleared, counters are zero, the drop log is empty and every tag is quarantined. The ready outputs are low from the second ``core_clk`` edge after the pin falls, the valid outputs from the third, and all stay low until the third edge after the pin rises. The AHB side stays live and serves no transfer while it sees the core in reset. A transfer that was waiting for the core ends with ERROR. Its effect is lost with the reset, except that a ``SEG_WRITE`` may have reached the segment table, which reset does not clear.
    * - ``fabric_rst_n``
      - 4 ``fabric_clk`` cycles (16 ns, 18 ``core_clk`` cycles)
-     - The synchronized reset is asserted from the second ``fabric_clk`` edge after the pin falls to the second edge after it rises. While it is asserted the AHB slave serves no transfer, and a transfer that is under way when it asserts also ends with the two-cycle ERROR response. Otherwise ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY. A write that was under way takes effect once if it had already reached the core side, and otherwise not at all, although it ends with ERROR. The first transfer served is one whose address phase is sampled at the third ``fabric_clk`` edge after the pin rises, or later. A command that the core is running is not cut short, and the next transfer waits for it. The datapath and tables are not disturbed. From power-up the slave's state is unknown until its reset has acted, so the first two cycles of the synchronized reset may show an ERROR response, and the slave is idle from its third edge on.
+     - The synchronized reset is asserted from the second ``fabric_clk`` edge after the pin falls to the second edge after it rises. While it is asserted the AHB slave serves no transfer, and a transfer that is under way when it asserts also ends with the two-cycle ERROR response. Otherwise ``ahb_hreadyout`` is high and ``ahb_hresp`` OKAY. A write that was under way takes effect once if it had already reached the core side, and otherwise not at all, although it ends with ERROR. The first transfer served is one whose address phase is sampled at the third ``fabric_clk`` edge after the pin rises, or later. A command that the core is running is not cut short, and the next transfer waits for it. The datapath, tables and registers are not disturbed. From power-up the slave's outputs are unknown until its reset has acted, and it may show an ERROR response until the fifth ``fabric_clk`` edge after the pin falls. It is idle from that edge on.
 
 The shortest assertion lets the other side see the reset, withdraw a transfer between the clocks, and return both handshake flags to zero.
 The AHB side sees the end of a core reset within four ``fabric_clk`` cycles.

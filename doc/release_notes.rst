@@ -82,7 +82,7 @@ Known limitations
 * Every figure through an SRAM pin rests on typical-only views and is an estimate, and so are power and IR drop.
 * A completion that repeats the last completion of a request five or more cycles later can reach the tag's next requester, so the switch must not send repeats.
 * After a core reset every tag is quarantined, and software must issue ``TAG_DRAIN`` before reads can proceed.
-* From power-up the AHB slave is idle only from the third edge of its synchronized reset.
+* From power-up the AHB slave may show an ERROR response until the fifth ``fabric_clk`` edge after ``fabric_rst_n`` falls, and is idle from that edge on.
 
 What was not run
 ~~~~~~~~~~~~~~~~
