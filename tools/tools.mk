@@ -14,7 +14,7 @@ SYNTH = gatesyn tools/synth.tcl $(SYNTH_DIR) $(TOP) $(SYNTH_THREADS) $(FUNC_SDC)
 # LAYOUT
 LAYOUT_VERSION = $(shell laypnr -version)
 LAYOUT_ENV = BUILD_DIR=$(FLOW_DIR) VIEW_HOOK=tools/views_hook.tcl NETLIST=$(NETLIST) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) THREADS=$(THREADS) \
-             FLOW_SETTINGS=$(FLOW_SETTINGS) SCHEDULE_FILE=$(SCHEDULE_CSV) PIN_DEF=$(PIN_DEF) \
+             FLOW_SETTINGS=$(FLOW_SETTINGS) SCHEDULE_FILE=$(SCHEDULE_CSV) PIN_DEF=$(PIN_DEF) PLACE_SEED=$(PLACE_SEED) \
              REPAIR_DESIGN_ARGS='$(REPAIR_DESIGN_ARGS)' CTS_ARGS='$(CTS_ARGS)' REPAIR_TIMING_ARGS='$(REPAIR_TIMING_ARGS)' EXTRACT_ARGS='$(EXTRACT_ARGS)' ECO_HOLD_ARGS='$(ECO_HOLD_ARGS)'
 LAYOUT = $(LAYOUT_ENV) laypnr -exit
 LAYOUT_BIG = $(LAYOUT_ENV) THREADS=$(BIG_THREADS) laypnr -exit
@@ -65,12 +65,3 @@ XPROP_SIM = poppy sim -nospecify --no-assert --timescale 1ns/1ps --top xprop_tb 
 # CI calls this first, so a missing tool stops the run before any stage.
 check-tools:
 	@for tool in gatesyn laypnr eqcheck poppy; do command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; done
-
-# RELEASE 1.1 ECO
-# The patched copy is synthesized with the same script, and its layout stages
-# run with the same settings in the ECO's own folder.
-ECO_SYNTH = gatesyn tools/synth.tcl $(ECO_SYNTH_DIR) $(TOP) $(SYNTH_THREADS) constraints/func.sdc $(ECO_RTL)
-ECO_LAYOUT = $(subst BUILD_DIR=$(FLOW_DIR),BUILD_DIR=$(ECO_FLOW_DIR),$(LAYOUT))
-ECO_LAYOUT_BIG = $(subst BUILD_DIR=$(FLOW_DIR),BUILD_DIR=$(ECO_FLOW_DIR),$(LAYOUT_BIG))
-ECO_REFERENCE = gatesyn ref --top $(TOP) $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) \
-                --remove-port scan_out --findings $(ECO_EQ_DIR)/rtl/in/ref.found -o $(ECO_EQ_DIR)/rtl/in/ref.v $(ECO_RTL)
