@@ -8,7 +8,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 
 BLOCK := diuca_ntb
-# A speed grade builds with its own design file, constraints, schedule and
+# A later release builds with its own design file, constraints, schedule and
 # settings, in a build folder of its own.
 DESIGN_JSON ?= design.json
 FUNC_SDC ?= constraints/func.sdc
@@ -40,23 +40,18 @@ STAMP := tclsh scripts/stamp.tcl
 
 include tools/tools.mk
 
-# CI runs the checks of release 1.0 and its ECO, of the 1200 MHz grade and of
-# the metal-change base side by side, each group in order, once release 1.0's
-# floorplan and the patched copies are there. The base's proof against the
-# patched copy takes the grade's reference, so it comes last.
-.PHONY: ci-release ci-grade ci-base
+# CI runs the bench of release 1.4 and its layout's checks side by side, once
+# release 1.0's floorplan, which fixes the pins, and the patched copies are
+# there. The proofs of the base's netlist come last.
+.PHONY: ci-bench ci-base
 
 ci: check-tools
 	$(MAKE) $(FLOW_DIR)/2_1_floorplan.def $(BASE_DESIGN)
-	$(MAKE) -j 3 --output-sync=recurse ci-release ci-grade ci-base
+	$(MAKE) -j 2 --output-sync=recurse ci-bench ci-base
 	$(MAKE) base-equivalence
 
-ci-release:
-	$(MAKE) -j 1 bench ci-flow equivalence early floorplan-check floorplan-check-selftest eco-bench eco-patch-selftest \
-	  mutant-proof mutant-proof-selftest
-
-ci-grade:
-	$(MAKE) -j 1 grade-ci grade/floorplan-check grade-equivalence grade-early
+ci-bench:
+	$(MAKE) -j 1 bench floorplan-check-selftest mutant-proof mutant-proof-selftest
 
 ci-base:
 	$(MAKE) -j 1 base-ci base/floorplan-check base/spares-placed base-early
@@ -85,7 +80,9 @@ $(FLOW_DIR)/2_floorplan.odb $(FLOW_DIR)/2_floorplan.def $(FLOW_DIR)/2_1_floorpla
 	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(FLOW_DIR)/floorplan.log
 
 # GLOBAL PLACEMENT AND SCAN STITCHING
-PLACE_SCRIPTS = flow/global_place.tcl $(SETTINGS) flow/checks.tcl flow/scan_stitch.tcl flow/check_shift.tcl
+# A layout that replaces another may start from its placement (PLACE_SEED).
+PLACE_SEED ?=
+PLACE_SCRIPTS = flow/global_place.tcl $(SETTINGS) flow/checks.tcl flow/scan_stitch.tcl flow/check_shift.tcl $(PLACE_SEED)
 PLACED := $(FLOW_DIR)/3_1_global_place
 
 place: $(PLACED).odb
@@ -247,8 +244,10 @@ equivalence: $(EQ_DIR)/rtl/in/ref.v $(NETLIST) $(PLACED).v
 early: $(PLACED).def
 	signoff run $(CONFIG) --early $(PLACED).def --out $(EARLY_DIR)
 
+# The bench runs on the patched copy of release 1.4.
 bench:
-	signoff run signoff/$(BLOCK).toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
+	$(MAKE) fix-src
+	signoff run signoff/$(BLOCK)_1200_spare.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # FLOORPLAN AND SCAN TARGETS
 floorplan-check: $(PLACED).def
@@ -273,42 +272,25 @@ model:
 
 # The sign-off's own failures stop nothing here, so the own checks always
 # write their figures, and the target fails when either fails.
-# The layouts of release 1.0, the 1200 MHz grade and the metal-change base are
-# independent once release 1.0's floorplan has fixed the pins, so they are
-# built side by side, at the thread counts that each pins. Sign-off then runs
-# one level at a time, release 1.0, the ECO of release 1.1, the grade of
-# release 1.2 and the base of release 1.3, and the own checks of each level
-# run beside the next level's sign-off. A release run records the grade's and
-# the base's figures with GRADE_SIGNOFF_FLAGS=--record and
-# BASE_SIGNOFF_FLAGS=--record.
-LAYOUT_JOBS ?= 3
+# Release 1.4 is the only layout that make signoff signs off. Release 1.0's
+# layout is built beside it, since its floorplan fixes the pins, its routed
+# DEF is the start of the frozen check, and its views are those that the
+# list of changes compares against. The own checks run beside the sign-off,
+# and the revision step trial after it. A release run records the base's
+# figures with BASE_SIGNOFF_FLAGS=--record and checks them with --release.
+LAYOUT_JOBS ?= 2
 .PHONY: signoff-layouts
 
-signoff-layouts: layout eco-handoff eco-equivalence grade-built base-handoff
+signoff-layouts: layout base-handoff
 
-# The grade's hand-off and equivalence run in sub-makes on one build folder,
-# so they go one after the other.
-.PHONY: grade-built
-grade-built: $(GRADE_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
-	$(MAKE) -j 1 grade-handoff grade-equivalence
-
-# The base's proof against the patched copy takes the grade's reference, so it
-# runs once the grade's equivalence has written it.
 signoff:
 	$(MAKE) -j $(LAYOUT_JOBS) signoff-layouts
 	$(MAKE) base-equivalence
 	status=0; mkdir -p build/signoff; \
-	  signoff run signoff/$(BLOCK).toml --out build/signoff/full || status=$$?; \
-	  $(MAKE) own-checks > build/signoff/own_checks.log 2>&1 & own=$$!; \
-	  signoff run signoff/$(BLOCK)_eco1.toml --out build/signoff/eco1 || status=$$?; \
-	  wait $$own || { status=1; echo "own checks of release 1.0 failed"; }; \
-	  $(MAKE) eco-own-checks > build/signoff/eco_own_checks.log 2>&1 & own=$$!; \
-	  signoff run $(GRADE_CONFIG) $(GRADE_SIGNOFF_FLAGS) --out build/signoff/$(BLOCK)_1200 || status=$$?; \
-	  wait $$own || { status=1; echo "own checks of release 1.1 failed"; }; \
-	  $(MAKE) grade-own-checks grade-changes > build/signoff/grade_own_checks.log 2>&1 & own=$$!; \
+	  $(MAKE) base-own-checks base-changes > build/signoff/base_own_checks.log 2>&1 & own=$$!; \
 	  signoff run $(BASE_CONFIG) $(BASE_SIGNOFF_FLAGS) --out build/signoff/$(BLOCK)_1200_spare || status=$$?; \
-	  wait $$own || { status=1; echo "own checks of release 1.2 failed"; }; \
-	  $(MAKE) base-own-checks base-changes base-revision-trial || status=1; \
+	  wait $$own || { status=1; echo "own checks of release 1.4 failed"; }; \
+	  $(MAKE) base-revision-trial || status=1; \
 	  exit $$status
 
 # OWN CHECKS
@@ -491,28 +473,19 @@ $(HANDOFF_BAD_DIR)/manifest.txt: $(HANDOFF_DIR)/manifest.txt constraints/func.sd
 selftest-handoff-sdc: $(HANDOFF_BAD_DIR)/manifest.txt $(OWN_DIR)/sdc_project_func.txt
 	@$(call expect_failure,MODE=func CORNER=$(SDC_CORNER) HANDOFF_DIR=$(HANDOFF_BAD_DIR) PROJECT_FIGURES=$(OWN_DIR)/sdc_project_func.txt OUT_DIR=$(SELFTEST_DIR)/handoff_sdc $(STA) scripts/check_handoff_sdc.tcl > $(SELFTEST_DIR)/handoff_sdc.log 2>&1,$(SELFTEST_DIR)/handoff_sdc/handoff_sdc_func.txt,^handoff_sdc path diuca_ntb_func.sdc line [0-9]+ /opt/signoff/sdc.tcl outside fail$$)
 
-# RELEASE 1.1 ECO
-# The drop log is added to the routed layout of release 1.0 as an ECO. The
-# patch applies to a copy of the RTL, bench and model. Its netlist is compared
-# with the 1.0 netlist, and the difference goes into the 1.0 database, whose
-# cells all keep their places.
-.PHONY: eco eco-src eco-synth eco-layout eco-handoff eco-equivalence eco-bench eco-signoff eco-own-checks
-
+# PATCHED COPIES
+# Release 1.1's patch adds the drop log, and release 1.4's patch repeats the
+# read port cycle of a TAG_READ that meets the reverse write of its tag. Each
+# applies to a copy of the RTL, bench and model, the second on top of the
+# first, and the design file of each copy names the copy's files.
 ECO_PATCH := eco/eco1.patch
 ECO_DIR := build/eco1
 ECO_SRC := $(ECO_DIR)/src
-ECO_SYNTH_DIR := $(ECO_DIR)/synth
-ECO_FLOW_DIR := $(ECO_DIR)/flow
-ECO_EQ_DIR := $(ECO_DIR)/equivalence
-ECO_HANDOFF_DIR := $(ECO_DIR)/handoff
-ECO_NETLIST := $(ECO_SYNTH_DIR)/$(BLOCK).v
 ECO_DESIGN := $(ECO_SRC)/design.json
-ECO_RTL = $(shell test -f $(ECO_DESIGN) && tclsh scripts/design_json.tcl $(ECO_DESIGN) files)
 ECO_SOURCES := design.json $(shell tclsh scripts/design_json.tcl design.json files) $(wildcard tb/*.sv model/*.sv)
 
-eco: eco-handoff
+.PHONY: eco-src fix-src
 
-# Patched copy, with the paths in its design file moved to the copy.
 eco-src: $(ECO_DESIGN)
 
 $(ECO_DIR)/src.stamp: FORCE
@@ -525,238 +498,43 @@ $(ECO_DESIGN): $(ECO_DIR)/src.stamp
 	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --fuzz=0 < $(ECO_PATCH)
 	sed -i -e 's|"rtl/|"$(ECO_SRC)/rtl/|' -e 's|"tb/|"$(ECO_SRC)/tb/|' -e 's|"model/|"$(ECO_SRC)/model/|' $(ECO_DESIGN)
 
-# Synthesis of the patched copy
-eco-synth: $(ECO_NETLIST)
+FIX_PATCH := eco/tag_read_hold.patch
+FIX_DIR := build/r14
+FIX_SRC := $(FIX_DIR)/src
+FIX_DESIGN := $(FIX_DIR)/design.json
 
-$(ECO_SYNTH_DIR)/inputs.stamp: $(ECO_DESIGN) FORCE
-	@$(STAMP) $@ "$(SYNTH_VERSION) $(ECO_SYNTH)" $(ECO_DESIGN) $(ECO_RTL) tools/synth.tcl constraints/func.sdc
+fix-src: $(FIX_DESIGN)
 
-$(ECO_NETLIST): $(ECO_SYNTH_DIR)/inputs.stamp
-	mkdir -p $(ECO_SYNTH_DIR)
-	$(ECO_SYNTH) 2>&1 | tee $(ECO_SYNTH_DIR)/synth.log
-	cat $(ECO_SYNTH_DIR)/cell_count.txt
+$(FIX_DIR)/src.stamp: FORCE
+	@$(STAMP) $@ "patch" $(FIX_PATCH) $(ECO_PATCH) $(ECO_SOURCES)
 
-# Functional difference against the routed 1.0 netlist
-ECO_EDITS := $(ECO_DIR)/patch/edits.txt
-ECO_PATCH_REPORT := $(ECO_DIR)/patch/report.txt
-
-$(ECO_DIR)/patch/inputs.stamp: $(ECO_NETLIST) $(FINAL).v FORCE
-	@$(STAMP) $@ "$(LAYOUT_LIBS) $(MACRO_LIBS)" $(ECO_NETLIST) $(FINAL).v scripts/eco_patch.py
-
-$(ECO_EDITS) $(ECO_PATCH_REPORT) &: $(ECO_DIR)/patch/inputs.stamp
-	PYTHONHASHSEED=0 python3 scripts/eco_patch.py --old $(FINAL).v --new $(ECO_NETLIST) --liberty $(LAYOUT_LIBS) $(MACRO_LIBS) \
-	  --edits $(ECO_EDITS) --report $(ECO_PATCH_REPORT)
-	cat $(ECO_PATCH_REPORT)
-
-# Placement of the new cells, scan, clock and the incremental route
-ECO_ENV = BASE_DIR=$(FLOW_DIR) EDIT_FILE=$(ECO_EDITS) CHAIN_FILE=$(ECO_FLOW_DIR)/scan_chains.txt
-
-eco-layout: $(ECO_FLOW_DIR)/final.def
-
-$(ECO_FLOW_DIR)/place.stamp: $(ECO_EDITS) $(FLOW_DIR)/6_final.odb FORCE
-	@$(STAMP) $@ "$(LAYOUT_VERSION) $(ECO_LAYOUT_BIG)" $(ECO_EDITS) $(FLOW_DIR)/6_final.odb $(FLOW_DIR)/scan_chains.txt $(MODES) eco/eco1_place.tcl
-
-$(ECO_FLOW_DIR)/1_place.odb $(ECO_FLOW_DIR)/scan_chains.txt &: $(ECO_FLOW_DIR)/place.stamp
-	$(ECO_ENV) $(ECO_LAYOUT_BIG) eco/eco1_place.tcl 2>&1 | tee $(ECO_FLOW_DIR)/place.log
-
-$(ECO_FLOW_DIR)/route.stamp: $(ECO_FLOW_DIR)/1_place.odb FORCE
-	@$(STAMP) $@ "$(LAYOUT_VERSION) $(ECO_LAYOUT_BIG)" $(ECO_FLOW_DIR)/1_place.odb $(MODES) eco/eco1_route.tcl
-
-$(ECO_FLOW_DIR)/5_eco.odb: $(ECO_FLOW_DIR)/route.stamp
-	$(ECO_LAYOUT_BIG) eco/eco1_route.tcl 2>&1 | tee $(ECO_FLOW_DIR)/route.log
-
-# Fill, checks, GDS and views are the release 1.0 stages, run in the ECO's folder.
-$(ECO_FLOW_DIR)/finish.stamp: $(ECO_FLOW_DIR)/5_eco.odb FORCE
-	@$(STAMP) $@ "$(LAYOUT_VERSION) $(ECO_LAYOUT)" $(ECO_FLOW_DIR)/5_eco.odb $(MODES) flow/finish.tcl
-
-$(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/final.spef $(ECO_FLOW_DIR)/6_final.odb $(ECO_FLOW_DIR)/$(BLOCK).lef &: $(ECO_FLOW_DIR)/finish.stamp
-	$(ECO_LAYOUT) flow/finish.tcl 2>&1 | tee $(ECO_FLOW_DIR)/finish.log
-
-$(ECO_FLOW_DIR)/final.gds: $(ECO_FLOW_DIR)/final.def flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $(ECO_FLOW_DIR)/final.def $@ 2>&1 | tee $(ECO_FLOW_DIR)/gds.log
-
-$(ECO_FLOW_DIR)/$(BLOCK)_%.lib: $(ECO_FLOW_DIR)/6_final.odb $(ECO_FLOW_DIR)/final.spef flow/views.tcl tools/views_hook.tcl constraints/func.sdc
-	VIEW_CORNER=$* $(ECO_LAYOUT) flow/views.tcl 2>&1 | tee $(ECO_FLOW_DIR)/views_$*.log
-
-$(ECO_FLOW_DIR)/%.sdc: $(ECO_FLOW_DIR)/final.v $(ECO_FLOW_DIR)/final.spef constraints/%.sdc flow/handoff_sdc.tcl flow/settings.tcl
-	NETLIST=$(ECO_FLOW_DIR)/final.v SPEF_FILE=$(ECO_FLOW_DIR)/final.spef SDC_FILE=constraints/$*.sdc OUT_FILE=$@ \
-	  $(STA) flow/handoff_sdc.tcl 2>&1 | tee $(ECO_FLOW_DIR)/sdc_$*.log
-
-# Hand-off of release 1.1. The LEF is release 1.0's, since pins and outline
-# are kept, and the list of changes compares each view with release 1.0's.
-ECO_HANDOFF_VIEWS := $(addprefix $(ECO_HANDOFF_DIR)/$(BLOCK),.gds .lef _slow.lib _fast.lib .v .spef _func.sdc _shift.sdc)
-
-eco-handoff: $(ECO_HANDOFF_DIR)/changes.txt
-
-$(ECO_HANDOFF_DIR)/manifest.txt: $(ECO_HANDOFF_VIEWS) scripts/handoff_manifest.tcl
-	tclsh scripts/handoff_manifest.tcl $(ECO_HANDOFF_DIR)
-
-$(ECO_HANDOFF_DIR)/changes.txt: $(ECO_HANDOFF_DIR)/manifest.txt $(HANDOFF_DIR)/manifest.txt $(FLOW_DIR)/$(BLOCK).lef $(ECO_FLOW_DIR)/$(BLOCK).lef scripts/handoff_changes.tcl
-	tclsh scripts/handoff_changes.tcl $(HANDOFF_DIR)/manifest.txt $(ECO_HANDOFF_DIR)/manifest.txt \
-	  $(FLOW_DIR)/$(BLOCK).lef $(ECO_FLOW_DIR)/$(BLOCK).lef $@
-	cat $@
-
-# The own checks of the ECO run in a sub-make whose hand-off folder is this
-# one, where the release 1.0 rules copy the same files.
-ifneq ($(HANDOFF_DIR),$(ECO_HANDOFF_DIR))
-$(ECO_HANDOFF_DIR)/$(BLOCK).gds: $(ECO_FLOW_DIR)/final.gds
-$(ECO_HANDOFF_DIR)/$(BLOCK).lef: $(FLOW_DIR)/$(BLOCK).lef
-$(ECO_HANDOFF_DIR)/$(BLOCK)_slow.lib: $(ECO_FLOW_DIR)/$(BLOCK)_slow.lib
-$(ECO_HANDOFF_DIR)/$(BLOCK)_fast.lib: $(ECO_FLOW_DIR)/$(BLOCK)_fast.lib
-$(ECO_HANDOFF_DIR)/$(BLOCK).v: $(ECO_FLOW_DIR)/final.v
-$(ECO_HANDOFF_DIR)/$(BLOCK).spef: $(ECO_FLOW_DIR)/final.spef
-$(ECO_HANDOFF_DIR)/$(BLOCK)_func.sdc: $(ECO_FLOW_DIR)/func.sdc
-$(ECO_HANDOFF_DIR)/$(BLOCK)_shift.sdc: $(ECO_FLOW_DIR)/shift.sdc
-
-$(ECO_HANDOFF_VIEWS):
-	@mkdir -p $(@D)
-	cp $< $@
-endif
-
-# Equivalence of the ECO netlist with the patched RTL, in two steps as for
-# release 1.0: the patched netlist against the RTL, and the routed ECO netlist
-# against the patched netlist.
-eco-equivalence: $(ECO_NETLIST) $(ECO_FLOW_DIR)/final.v
-	rm -rf $(ECO_EQ_DIR)
-	mkdir -p $(ECO_EQ_DIR)/rtl/in $(ECO_EQ_DIR)/layout/in
-	$(ECO_REFERENCE) 2>&1 | tee $(ECO_EQ_DIR)/reference.log
-	cp -r $(ECO_SYNTH_DIR)/stages $(ECO_EQ_DIR)/rtl/in/stages
-	tclsh scripts/remove_outputs.tcl $(ECO_NETLIST) $(ECO_EQ_DIR)/rtl/in/net.v scan_out
-	$(EQ_JOB) tools/equivalence_rtl.yaml > $(ECO_EQ_DIR)/rtl/job.yaml
-	cd "$$(realpath $(ECO_EQ_DIR)/rtl)" && $(EQUIVALENCE)
-	tclsh scripts/remove_outputs.tcl $(ECO_NETLIST) $(ECO_EQ_DIR)/layout/in/synth.v scan_out
-	tclsh scripts/remove_outputs.tcl $(ECO_FLOW_DIR)/final.v $(ECO_EQ_DIR)/layout/in/placed.v scan_out
-	$(EQ_JOB) tools/equivalence_layout.yaml > $(ECO_EQ_DIR)/layout/job.yaml
-	cd "$$(realpath $(ECO_EQ_DIR)/layout)" && $(EQUIVALENCE)
-
-# The functional patch keeps a register's 1.0 cone where the RTL names terms
-# for it, once the solver proves the terms right. On a wrong term it must
-# refuse them and rebuild the register whole.
-.PHONY: eco-patch-selftest
-ECO_SELFTEST_LIBS = $(foreach family,AO INVBUF SEQ SIMPLE,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(family)_LVT_SS_nldm_*.lib*))
-
-eco-patch-selftest:
-	mkdir -p build/eco_patch_selftest
-	for case in good bad; do \
-	  python3 scripts/eco_patch.py --old tests/cases/eco_terms_old.v --new tests/cases/eco_terms_new_$$case.v \
-	    --liberty $(ECO_SELFTEST_LIBS) --edits build/eco_patch_selftest/$$case.txt --report build/eco_patch_selftest/$$case.rpt || exit 1; \
-	done
-	grep -qx 'registers_with_terms 1' build/eco_patch_selftest/good.rpt
-	grep -qx 'registers_with_terms_refused 1' build/eco_patch_selftest/bad.rpt
-	@echo "selftest: the patch kept the cone on a right term and refused a wrong one"
-
-# Design and bench checks of the ECO configuration on the patched copy, for CI.
-eco-bench: $(ECO_DESIGN)
-	signoff run signoff/$(BLOCK)_eco1.toml --only lock,design,bench --out build/signoff/eco1_bench
-
-eco-own-checks: eco-handoff
-	$(MAKE) own-checks FLOW_DIR=$(ECO_FLOW_DIR) OWN_DIR=$(ECO_DIR)/own_checks HANDOFF_DIR=$(ECO_HANDOFF_DIR) DESIGN_JSON=$(ECO_DESIGN)
-
-eco-signoff: eco-handoff eco-equivalence
-	status=0; signoff run signoff/$(BLOCK)_eco1.toml --out build/signoff/eco1 || status=$$?; \
-	  $(MAKE) eco-own-checks || status=1; exit $$status
+# Release 1.4 runs at the grade's 833 ps, so its design file carries the
+# grade's clock and constraints for the bench and sign-off.
+$(FIX_DESIGN): $(FIX_DIR)/src.stamp $(ECO_DESIGN)
+	rm -rf $(FIX_SRC)
+	mkdir -p $(FIX_SRC)
+	cp -r $(ECO_SRC)/. $(FIX_SRC)
+	patch -d $(FIX_SRC) -p1 --no-backup-if-mismatch --fuzz=0 < $(FIX_PATCH)
+	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
+	  design = json.loads(json.dumps(design).replace(sys.argv[3] + "/", sys.argv[4] + "/")); \
+	  clocks = [c for c in design["clocks"] if c["port"] == "core_clk"]; assert len(clocks) == 1; \
+	  clocks[0].update(period_ns=0.833, target_ns=0.833); \
+	  design["flow"]["sdc"] = ["constraints/1200/func.sdc"]; \
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(FIX_SRC)/design.json $@ $(ECO_SRC) $(FIX_SRC)
 
 # The list of changes must fail when the abstract of the changed layout is not
 # the LEF that the release keeps: here the LEF with one pin renamed.
 selftest-handoff-changes: $(HANDOFF_BAD_LEF)
 	@$(call expect_failure,tclsh scripts/handoff_changes.tcl $(HANDOFF_DIR)/manifest.txt $(HANDOFF_DIR)/manifest.txt $(HANDOFF_DIR)/$(BLOCK).lef $(HANDOFF_BAD_LEF) $(SELFTEST_DIR)/handoff_changes.txt,$(SELFTEST_DIR)/handoff_changes.txt,differs from release 1.0.s LEF. fail$$)
 
-# Picture of the cells that the ECO added, over the 1.0 cells, for the run record.
-.PHONY: eco-pictures
-eco-pictures: runs/r11_eco1_cells.png
 
-runs/r11_eco1_cells.png: $(ECO_FLOW_DIR)/final.def $(ECO_FLOW_DIR)/final.gds $(FINAL).def scripts/layout_pictures.py flow/settings.tcl constraints/func.sdc
-	mkdir -p $(PICTURE_DIR)/eco1
-	$(PYTHON_EXE) scripts/layout_pictures.py --def $(ECO_FLOW_DIR)/final.def --gds $(ECO_FLOW_DIR)/final.gds --base-def $(FINAL).def \
-	  --out $(PICTURE_DIR)/eco1 --work $(PICTURE_DIR)/eco1/work --threads $(PICTURE_THREADS) 2>&1 | tee $(PICTURE_DIR)/eco1/pictures.log
-	cp $(PICTURE_DIR)/eco1/eco_cells.png $@
-
-# RELEASE 1.2, THE 1200 MHZ GRADE
-# The grade is a new layout of release 1.1's patched RTL in the slot of
-# release 1.0. Its stages are the release 1.0 rules, run in a sub-make with the
-# grade's constraints, schedule, settings and build folder, and with the pins
-# copied from the release 1.0 floorplan.
-.PHONY: grade grade-ci grade-layout grade-equivalence grade-early grade-handoff grade-signoff grade-own-checks grade-changes grade-pictures
-
-GRADE_DIR := build/g1200
-GRADE_DESIGN := $(GRADE_DIR)/design.json
-GRADE_CONFIG := signoff/$(BLOCK)_1200.toml
-GRADE_VARS := THREADS=4 BIG_THREADS=8 DESIGN_JSON=$(GRADE_DESIGN) FUNC_SDC=constraints/1200/func.sdc SHIFT_SDC=constraints/1200/shift.sdc SCHEDULE_CSV=signoff/skew_schedule_1200.csv \
-  FLOW_SETTINGS=flow/settings_1200.tcl PIN_DEF=$(FLOW_DIR)/2_1_floorplan.def CONFIG=$(GRADE_CONFIG) \
-  WRAPPER_SDC=tests/cases/handoff_wrapper_1200.sdc SYNTH_DIR=$(GRADE_DIR)/synth FLOW_DIR=$(GRADE_DIR)/flow \
-  EQ_DIR=$(GRADE_DIR)/equivalence HANDOFF_DIR=$(GRADE_DIR)/handoff OWN_DIR=$(GRADE_DIR)/own_checks \
-  PICTURE_DIR=$(GRADE_DIR)/pictures EARLY_DIR=build/signoff/$(BLOCK)_1200_early
-GRADE_MAKE = $(MAKE) $(GRADE_VARS)
-
-grade: grade-handoff
-
-# The grade's design file is the patched copy's, with the grade's clock and
-# constraints, so that the bench and sign-off run at 833 ps.
-$(GRADE_DESIGN): $(ECO_DESIGN)
-	mkdir -p $(@D)
-	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
-	  clocks = [c for c in design["clocks"] if c["port"] == "core_clk"]; assert len(clocks) == 1; \
-	  clocks[0].update(period_ns=0.833, target_ns=0.833); \
-	  design["flow"]["sdc"] = ["constraints/1200/func.sdc"]; \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $< $@
-
-
-grade-ci: $(GRADE_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
-	$(GRADE_MAKE) synth floorplan place
-
-grade-layout: $(GRADE_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
-	$(GRADE_MAKE) gds views
-
-grade-handoff: $(GRADE_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
-	$(GRADE_MAKE) handoff
-
-grade-equivalence: $(GRADE_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
-	$(GRADE_MAKE) equivalence
-
-grade-early: $(GRADE_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
-	$(GRADE_MAKE) early
-
-grade-own-checks: grade-handoff
-	$(GRADE_MAKE) own-checks
-
-grade-signoff: grade-handoff grade-equivalence
-	status=0; signoff run $(GRADE_CONFIG) --out build/signoff/$(BLOCK)_1200 || status=$$?; \
-	  $(MAKE) grade-own-checks grade-changes || status=1; exit $$status
-
-# Any other target of the grade, as grade/TARGET.
-grade/%: $(GRADE_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
-	$(GRADE_MAKE) $*
-
-# The grade's views against release 1.1's, and its abstract against the
-# release 1.0 LEF that the slot keeps.
-GRADE_HANDOFF_DIR := $(GRADE_DIR)/handoff
-
-grade-changes: $(GRADE_HANDOFF_DIR)/changes.txt
-
-$(GRADE_HANDOFF_DIR)/changes.txt: grade-handoff $(ECO_HANDOFF_DIR)/manifest.txt $(FLOW_DIR)/$(BLOCK).lef scripts/handoff_changes.tcl
-	tclsh scripts/handoff_changes.tcl $(ECO_HANDOFF_DIR)/manifest.txt $(GRADE_HANDOFF_DIR)/manifest.txt \
-	  $(FLOW_DIR)/$(BLOCK).lef $(GRADE_DIR)/flow/$(BLOCK).lef $@ "release 1.1"
-	cat $@
-
-# Pictures of the grade's layout, for its run record.
-.PHONY: grade-pictures
-GRADE_PICTURES := $(addprefix runs/r12_grade_,layout.png placement_units.png congestion.png)
-
-grade-pictures: $(GRADE_PICTURES)
-
-$(GRADE_PICTURES) &: $(GRADE_DIR)/flow/final.def $(GRADE_DIR)/flow/final.gds scripts/layout_pictures.py flow/settings.tcl constraints/func.sdc
-	mkdir -p $(GRADE_DIR)/pictures
-	$(PYTHON_EXE) scripts/layout_pictures.py --def $(GRADE_DIR)/flow/final.def --gds $(GRADE_DIR)/flow/final.gds \
-	  --out $(GRADE_DIR)/pictures --work $(GRADE_DIR)/pictures/work --threads $(PICTURE_THREADS) 2>&1 | tee $(GRADE_DIR)/pictures/pictures.log
-	for picture in layout placement_units congestion; do cp $(GRADE_DIR)/pictures/$$picture.png runs/r12_grade_$$picture.png; done
-
-# RELEASE 1.3, THE METAL-CHANGE BASE
-# The base lays out the grade again with spare cells and the revision in
-# metal. It is synthesized from the patched copy with the revision cells
-# (eco/revision_cells.patch), and sign-off proves its netlist against the
-# patched copy itself. Its stages are the release 1.0 rules in a sub-make with
-# the base's settings, shift constraints and build folder, and with the pins
-# of the release 1.0 floorplan.
+# RELEASE 1.4, THE METAL-CHANGE BASE
+# Release 1.4 lays out the patched copy of release 1.4 at 833 ps with spare
+# cells and the revision in metal. It is synthesized from that copy with the
+# revision cells (eco/revision_cells.patch), and sign-off proves its netlist
+# against the copy itself. Its stages are the release 1.0 rules in a sub-make
+# with the base's settings, shift constraints and build folder, and with the
+# pins of the release 1.0 floorplan.
 .PHONY: base base-ci base-layout base-equivalence base-early base-handoff base-signoff base-own-checks base-changes base-pictures
 
 BASE_DIR := build/g1200_spare
@@ -769,26 +547,26 @@ BASE_VARS := THREADS=4 BIG_THREADS=8 DESIGN_JSON=$(BASE_DESIGN) FUNC_SDC=constra
   PIN_DEF=$(FLOW_DIR)/2_1_floorplan.def CONFIG=$(BASE_CONFIG) WRAPPER_SDC=tests/cases/handoff_wrapper_1200.sdc \
   SYNTH_DIR=$(BASE_DIR)/synth FLOW_DIR=$(BASE_DIR)/flow EQ_DIR=$(BASE_DIR)/equivalence HANDOFF_DIR=$(BASE_DIR)/handoff \
   OWN_DIR=$(BASE_DIR)/own_checks PICTURE_DIR=$(BASE_DIR)/pictures EARLY_DIR=build/signoff/$(BLOCK)_1200_spare_early \
-  OWN_EXTRA=spares OWN_EXTRA_SELFTESTS="selftest-spares-cluster selftest-spares-open" HANDOFF_EXTRA=spares
+  OWN_EXTRA=spares OWN_EXTRA_SELFTESTS="selftest-spares-cluster selftest-spares-open" HANDOFF_EXTRA=spares PLACE_SEED=flow/base_place_seed.gz
 BASE_MAKE = $(MAKE) $(BASE_VARS)
 
 base: base-handoff
 
-# The copy with the revision cells, and its design file: the grade's, with the
-# RTL taken from the copy and the wrapper of the revision cells added.
+# The copy with the revision cells, and its design file: the patched copy's,
+# with the RTL taken from this copy and the wrapper of the revision cells added.
 $(BASE_DIR)/src.stamp: FORCE
-	@$(STAMP) $@ "patch" $(BASE_PATCH) $(ECO_PATCH) $(ECO_SOURCES)
+	@$(STAMP) $@ "patch" $(BASE_PATCH) $(FIX_PATCH) $(ECO_PATCH) $(ECO_SOURCES)
 
-$(BASE_DESIGN): $(BASE_DIR)/src.stamp $(GRADE_DESIGN)
+$(BASE_DESIGN): $(BASE_DIR)/src.stamp $(FIX_DESIGN)
 	rm -rf $(BASE_SRC)
 	mkdir -p $(BASE_SRC)
-	cp -r $(ECO_SRC)/rtl $(BASE_SRC)/rtl
+	cp -r $(FIX_SRC)/rtl $(BASE_SRC)/rtl
 	patch -d $(BASE_SRC) -p1 --no-backup-if-mismatch --fuzz=0 < $(BASE_PATCH)
 	python3 -c 'import json, sys; design = json.load(open(sys.argv[1])); \
 	  files = [f.replace(sys.argv[3] + "/rtl/", sys.argv[4] + "/rtl/") for f in design["files"]]; \
 	  regs = [i for i, f in enumerate(files) if f.endswith("/ntb_cfg_regs.sv")]; assert len(regs) == 1; \
 	  files.insert(regs[0], sys.argv[4] + "/rtl/ntb_revision.sv"); design["files"] = files; \
-	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(GRADE_DESIGN) $@ $(ECO_SRC) $(BASE_SRC)
+	  json.dump(design, open(sys.argv[2], "w"), indent=2)' $(FIX_DESIGN) $@ $(FIX_SRC) $(BASE_SRC)
 
 base-ci: $(BASE_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
 	$(BASE_MAKE) synth floorplan place
@@ -799,17 +577,17 @@ base-layout: $(BASE_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
 base-handoff: $(BASE_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
 	$(BASE_MAKE) handoff
 
-# Besides the two steps of the other layouts, the base's synthesized netlist
-# is proved against the patched copy without the revision cells, whose
-# reference the grade's equivalence writes.
+# Besides the two steps of release 1.0, the base's synthesized netlist is
+# proved against the patched copy without the revision cells.
 BASE_PATCHED_EQ_DIR := $(BASE_DIR)/equivalence_patched
+FIX_REFERENCE := $(FIX_DIR)/equivalence/rtl/in/ref.v
 
 base-equivalence: $(BASE_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
-	test -f $(GRADE_DIR)/equivalence/rtl/in/ref.v || $(MAKE) grade-equivalence
+	$(MAKE) DESIGN_JSON=$(FIX_DESIGN) EQ_DIR=$(FIX_DIR)/equivalence $(FIX_REFERENCE)
 	$(BASE_MAKE) equivalence
 	rm -rf $(BASE_PATCHED_EQ_DIR)
 	mkdir -p $(BASE_PATCHED_EQ_DIR)/in
-	cp $(GRADE_DIR)/equivalence/rtl/in/ref.v $(GRADE_DIR)/equivalence/rtl/in/ref.v.boxes $(BASE_PATCHED_EQ_DIR)/in/
+	cp $(FIX_REFERENCE) $(FIX_REFERENCE).boxes $(BASE_PATCHED_EQ_DIR)/in/
 	cp -r $(BASE_DIR)/synth/stages $(BASE_PATCHED_EQ_DIR)/in/stages
 	tclsh scripts/remove_outputs.tcl $(BASE_DIR)/synth/$(BLOCK).v $(BASE_PATCHED_EQ_DIR)/in/net.v scan_out
 	$(EQ_JOB) tools/equivalence_rtl.yaml > $(BASE_PATCHED_EQ_DIR)/job.yaml
@@ -829,15 +607,15 @@ base-signoff: base-handoff base-equivalence
 base/%: $(BASE_DESIGN) $(FLOW_DIR)/2_1_floorplan.def
 	$(BASE_MAKE) $*
 
-# The base's views against release 1.2's, and its abstract against the
-# release 1.0 LEF that the slot keeps.
+# The base's views against release 1.0's, which make signoff builds beside
+# it, and its abstract against the release 1.0 LEF that the slot keeps.
 BASE_HANDOFF_DIR := $(BASE_DIR)/handoff
 
 base-changes: $(BASE_HANDOFF_DIR)/changes.txt
 
-$(BASE_HANDOFF_DIR)/changes.txt: base-handoff $(GRADE_HANDOFF_DIR)/manifest.txt $(FLOW_DIR)/$(BLOCK).lef scripts/handoff_changes.tcl
-	tclsh scripts/handoff_changes.tcl $(GRADE_HANDOFF_DIR)/manifest.txt $(BASE_HANDOFF_DIR)/manifest.txt \
-	  $(FLOW_DIR)/$(BLOCK).lef $(BASE_DIR)/flow/$(BLOCK).lef $@ "release 1.2"
+$(BASE_HANDOFF_DIR)/changes.txt: base-handoff $(HANDOFF_DIR)/manifest.txt $(FLOW_DIR)/$(BLOCK).lef scripts/handoff_changes.tcl
+	tclsh scripts/handoff_changes.tcl $(HANDOFF_DIR)/manifest.txt $(BASE_HANDOFF_DIR)/manifest.txt \
+	  $(FLOW_DIR)/$(BLOCK).lef $(BASE_DIR)/flow/$(BLOCK).lef $@ "release 1.0"
 	cat $@
 
 # SPARE CHECK
@@ -884,7 +662,7 @@ selftest-spares-open: $(SPARE_BAD_INPUT)
 	@$(call expect_failure,$(SPARE_CHECK) --def $(SPARE_BAD_INPUT) --out $(SELFTEST_DIR)/spares_open > $(SELFTEST_DIR)/spares_open.log 2>&1,$(SELFTEST_DIR)/spares_open/spares.txt,^spares tie spare_r05_c03_nand2x1_0 A open fail$$)
 
 # REVISION STEP TRIAL
-# A scratch copy of the routed base is stepped from revision 02 to 03 in
+# A scratch copy of the routed base is stepped from revision 03 to 04 in
 # metal. Sign-off compares the stepped layout with the base, keeping the base
 # layers, pins and outline, and the stepped netlist must read 03. Nothing of
 # it is released.
@@ -895,11 +673,11 @@ REVISION_TRIAL_DIR := $(BASE_DIR)/revision_step
 base-revision-trial: base/finish
 	rm -rf $(REVISION_TRIAL_DIR)
 	mkdir -p $(REVISION_TRIAL_DIR)
-	BASE_DIR=$(BASE_DIR)/flow OUT_DIR=$(REVISION_TRIAL_DIR) REVISION_FROM=02 REVISION_TO=03 \
+	BASE_DIR=$(BASE_DIR)/flow OUT_DIR=$(REVISION_TRIAL_DIR) REVISION_FROM=03 REVISION_TO=04 \
 	  $(LAYOUT) eco/revision_step.tcl 2>&1 | tee $(REVISION_TRIAL_DIR)/step.log
 	cp tests/cases/revision_step.toml $(REVISION_TRIAL_DIR)/revision_step.toml
 	status=0; signoff run $(REVISION_TRIAL_DIR)/revision_step.toml --only frozen --out $(REVISION_TRIAL_DIR)/signoff || status=$$?; \
-	  tclsh scripts/check_revision.tcl $(REVISION_TRIAL_DIR)/stepped.v 03 $(REVISION_TRIAL_DIR) || status=1; exit $$status
+	  tclsh scripts/check_revision.tcl $(REVISION_TRIAL_DIR)/stepped.v 04 $(REVISION_TRIAL_DIR) || status=1; exit $$status
 
 # MUTANT PROOF
 # Mutant 94 of the bench survives, and the proof shows that no lane output
@@ -918,7 +696,7 @@ mutant-proof-selftest:
 
 # Pictures of the base's layout and its spare cells, for its run record.
 .PHONY: base-pictures
-BASE_PICTURES := $(addprefix runs/r13_base_,layout.png placement_units.png congestion.png spare_cells.png)
+BASE_PICTURES := $(addprefix runs/r14_tag_read_,layout.png placement_units.png congestion.png spare_cells.png)
 
 base-pictures: $(BASE_PICTURES)
 
@@ -926,4 +704,4 @@ $(BASE_PICTURES) &: $(BASE_DIR)/flow/final.def $(BASE_DIR)/flow/final.gds script
 	mkdir -p $(BASE_DIR)/pictures
 	$(PYTHON_EXE) scripts/layout_pictures.py --def $(BASE_DIR)/flow/final.def --gds $(BASE_DIR)/flow/final.gds --spares \
 	  --out $(BASE_DIR)/pictures --work $(BASE_DIR)/pictures/work --threads $(PICTURE_THREADS) 2>&1 | tee $(BASE_DIR)/pictures/pictures.log
-	for picture in layout placement_units congestion spare_cells; do cp $(BASE_DIR)/pictures/$$picture.png runs/r13_base_$$picture.png; done
+	for picture in layout placement_units congestion spare_cells; do cp $(BASE_DIR)/pictures/$$picture.png runs/r14_tag_read_$$picture.png; done

@@ -392,8 +392,9 @@ Completion order and latency
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Completions leave in the order they were taken.
-A completion taken at edge ``n`` is offered on ``cpl_out_*`` from edge ``n+4`` on, unless ``cpl_out_ready`` stalls it or a ``TAG_READ`` holds its lookup for one cycle.
-With ``cpl_out_ready`` high the path takes and delivers one completion a cycle, less one cycle for each ``TAG_READ``.
+A completion taken at edge ``n`` is offered on ``cpl_out_*`` from edge ``n+4`` on, unless ``cpl_out_ready`` stalls it or a ``TAG_READ`` holds its lookup.
+A ``TAG_READ`` holds the lookup for one cycle, or for two when its tag is handed out while it is under way.
+With ``cpl_out_ready`` high the path takes and delivers one completion a cycle, less those cycles.
 
 Behind the match stage a completion passes one more stage and then a two-entry output buffer, which drives ``cpl_out_*``.
 With ``cpl_out_ready`` low, three matching completions in a row therefore fill the buffer and the stage behind the match stage.
@@ -417,7 +418,7 @@ Reserved addresses read zero and ignore writes, and writes to ``ID``, ``TAG_COUN
    * - 0x00
      - ``ID``
      - RO
-     - ``{16'h4E54, REVISION[7:0], NUM_WINDOWS[7:0]}``, with revision 8'h02 (8'h01 in release 1.0)
+     - ``{16'h4E54, REVISION[7:0], NUM_WINDOWS[7:0]}``, with revision 8'h03 (8'h02 in releases 1.1 to 1.3, 8'h01 in release 1.0)
    * - 0x08
      - ``TAG_COUNT``
      - RO
@@ -610,7 +611,9 @@ The cases below are the only ones where the outcome depends on the order of two 
    * - ``TAG_RELEASE`` after the tag was retired, and perhaps handed out again, since its ``TAG_READ``
      - nothing changes, and the completions of the tag's new request match normally
    * - ``TAG_READ`` against completions
-     - the completion in the lookup stage waits one cycle, and no completion is lost, dropped or reordered by it
+     - the completion in the lookup stage waits one or two cycles, and no completion is lost, dropped or reordered by it
+   * - ``TAG_READ`` of a tag that is handed out while the read is under way
+     - ``STAGE0`` to ``STAGE2`` show either the entry that the tag held before, with the state free, or the entry of the request that took it, with the state outstanding
    * - ``TAG_DRAIN`` while tags are outstanding
      - only quarantined tags change
    * - ``TAG_DRAIN`` while a released tag's last completion is held in the match stage or behind it

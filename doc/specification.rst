@@ -92,7 +92,7 @@ The tag is not handed out in the cycle of the pulse, and can be from the next on
 If a release and a retire of one tag fall in the same cycle, the retire wins.
 
 A release acts only on the tag that the last ``TAG_READ`` named, the release target.
-``TAG_READ`` takes the reverse table's read port for one cycle, in which C1 does not advance, and registers the tag's state in the allocator in the same cycle.
+``TAG_READ`` takes the reverse table's read port for one cycle, or for two (see Lookup), in which C1 does not advance, and registers the tag's state in the allocator in each such cycle.
 The allocator keeps the target with a valid flag, which is cleared by a retire pulse or a reverse write that names the target, by any release, and by core reset.
 A release whose tag is the target is passed on as a release only if the flag is still set and no reverse write names the tag in the same cycle.
 Software finds a request's tag from its reverse entry, and a release that comes after a late completion has retired the tag, or after a new request has taken it, finds no target and changes nothing.
@@ -188,10 +188,13 @@ The compare with C2 covers a last completion whose retire pulse is not yet issue
 A tag that was not outstanding at the take can become outstanding during the wait only through a grant, and the reverse write that follows the grant clears the flag.
 One read of the state in the last C1 cycle therefore covers the whole wait.
 
-Because the reverse write clears the flag, a completion that reads its entry at the edge that writes it enters C2 as not outstanding and is dropped.
-The undefined data of such a read are never used, so the reverse table has no write forwarding.
-We removed the forwarding register that an earlier version of the table kept for this case, with its 64 flops and the multiplexer in the read path into C2.
+A read of the row that the write port takes at the same edge returns undefined data.
+Because the reverse write clears the flag, a completion that reads its entry at that edge enters C2 as not outstanding and is dropped, so its data are never used.
 Only a stale or wrong-source completion can meet this case, because a real one arrives after its request has left, which is after the entry was written.
+``TAG_READ`` can meet it whenever software reads a tag as it is handed out.
+The allocator raises ``tag_read_wait`` while its reverse write names the tag being read, and the registers then keep ``tag_read`` high for one more cycle.
+The entry for ``STAGE0`` and ``STAGE1`` is then read at the edge after the write, the same edge at which the state for ``STAGE2`` is registered, so the three words agree.
+The compare runs from registers to the registers' state flops and adds nothing to the read path into C2, the tightest path of the north band, where write forwarding would put a 64-bit multiplexer.
 
 Drop log (release 1.1)
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -811,7 +814,6 @@ No base layer changes.
 The base routes the revision nets as any other net. Run 28 took them up to M4, and for bits 2 and 6 up to M5, and run 30 takes bit 1 up to M5, so a step that removes such a wire changes those layers.
 The layers of a step are therefore M1 to M5 and V1 to V4, on the nets of the changed bits alone.
 The step routes the new wire on M1 to M3, and the readiness trial checks the layers of every bit's wire and holds M6, M7, V5 and V6 unchanged.
-Revision 02 to 03 moves bit 0 from its ``TIELOx1`` to its ``TIEHIx1``.
 
 Place against congestion
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -852,6 +854,22 @@ The base's shift constraints cut the paths into the ``D`` pins of the chain flop
 Setup goes with hold, because a functional input whose only paths end at such pins would otherwise be timed for setup with its hold cut, which sign-off does not allow for a clocked port.
 ``SI``, ``SE``, the clock gates, the macro pins and the spare flops (whose ``SE`` is tied low) stay timed, and no margin or uncertainty changes.
 The scan shift check drives random values on every functional input and both resets in each shift cycle, so a chain that took ``D`` would fail there.
+
+TAG_READ repair (release 1.4)
+-----------------------------
+
+Release 1.4 is the metal-change base with the repaired ``TAG_READ`` of section Lookup and revision 03 in ``ID``.
+The repair is a patch on release 1.1's patched copy (``eco/tag_read_hold.patch``: RTL, reference model and bench), applied before the revision cells.
+It adds a 9-bit compare in the allocator, one input of the configuration registers and one hold term in their state machine.
+
+We lay the patched copy out anew with the base's flow, settings and slot, rather than as a metal change on the release 1.3 database.
+Release 1.3 is not signed off while its global route row stands, and a new layout gets its own global route and sign-off from committed files alone.
+The spare field and the revision cells are placed as in release 1.3, so later fixes can still be made in metal, and the readiness trial now steps revision 03 to 04, which moves bits 0 and 1 to their ``TIELOx1`` and bit 2 to its ``TIEHIx1``.
+Release 1.0's layout is still built beside it, because its floorplan fixes the pins, its routed DEF starts the frozen check, and its views are those that the list of changes compares against.
+
+Global placement starts from release 1.3's.
+The patched netlist keeps the names of all but about 130 of release 1.3's 65,240 synthesized cells, yet placed from nothing it landed elsewhere: 133 gcell edges over after the first global route and 47 after repair, all in the window bank under the M7 straps, and setup at -0.5 ps after the ECO rounds (run 32, first layout).
+``flow/base_place_seed.gz`` holds release 1.3's global placement (written by ``scripts/place_seed.py``), and the placer puts each cell that it names at its old place, puts the new cells among them, and goes on from there in its incremental mode.
 
 Protocol models
 ---------------

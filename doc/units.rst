@@ -120,7 +120,10 @@ Configuration to tables
      - tag named by ``TAG_READ`` or ``TAG_RELEASE``
    * - ``tag_read``
      - regs to allocator and completion path, *reg*
-     - one-cycle ``TAG_READ``. The completion path lends its reverse-table read port and holds C1, and the allocator sets the release target
+     - ``TAG_READ``, high for one cycle, or for two when ``tag_read_wait`` is high in the first. The completion path lends its reverse-table read port and holds C1, and the allocator sets the release target
+   * - ``tag_read_wait``
+     - allocator to regs
+     - the allocator writes the reverse entry of ``tag_index`` in this cycle, so a read in this cycle is undefined and the registers repeat it
    * - ``tag_read_state[1:0]``
      - allocator to regs, *reg*
      - state of the tag at the read, ``{outstanding, free}``

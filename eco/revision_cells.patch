@@ -1,17 +1,17 @@
 --- a/rtl/ntb_cfg_regs.sv
 +++ b/rtl/ntb_cfg_regs.sv
-@@ -71,9 +71,7 @@
+@@ -72,9 +72,7 @@
    localparam int NUM_STAGE    = 8;
    localparam int NUM_COUNTERS = 6;
  
--  localparam logic [31:0] ID_VALUE = {16'h4E54, 8'h02, 8'(NUM_WINDOWS)};
+-  localparam logic [31:0] ID_VALUE = {16'h4E54, 8'h03, 8'(NUM_WINDOWS)};
 -  // The ID word of release 1.0, which the 1.0 read multiplexer still gives.
 -  localparam logic [31:0] ID_VALUE_1_0 = {16'h4E54, 8'h01, 8'(NUM_WINDOWS)};
-+  localparam logic [7:0] REVISION = 8'h02;
++  localparam logic [7:0] REVISION = 8'h03;
  
    typedef enum logic [3:0] {
      IDLE,
-@@ -106,9 +104,8 @@
+@@ -107,9 +105,8 @@
    logic [31:0]                       read_value;
    logic [31:0]                       drop_log_word;
    logic                              read_served;
@@ -22,7 +22,7 @@
    logic [NUM_STAGE-1:0]              table_load;
    logic [NUM_STAGE-1:0][31:0]        table_words;
  
-@@ -132,11 +129,20 @@
+@@ -133,11 +130,20 @@
    assign command_write    = register_write && (access_address == ADDR_CMD);
    assign command_accepted = command_write && index_in_range;
  
@@ -44,7 +44,7 @@
      end else if (access_address == ADDR_TAG_COUNT) begin
        read_value = {6'h0, quarantine_count, 6'h0, busy_count};
      end else if ((access_address >= ADDR_STAGE) && (access_address < ADDR_STAGE + 6'(NUM_STAGE))) begin
-@@ -146,14 +152,9 @@
+@@ -147,14 +153,9 @@
      end
    end
  
@@ -62,7 +62,7 @@
    always_comb begin
      drop_log_word = 32'h0;
      if (access_address == ADDR_DROP_LOG && drop_log.valid) begin
-@@ -164,9 +165,7 @@
+@@ -165,9 +166,7 @@
    end
  
    assign read_served = (state == IDLE) && access_valid && !access_write && !command_accepted && !reset;
@@ -73,7 +73,7 @@
  
    // Any write to the log clears it, in the cycle that serves the write.
    assign drop_log_clear = register_write && (access_address == ADDR_DROP_LOG);
-@@ -196,7 +195,7 @@
+@@ -197,7 +196,7 @@
            if (access_valid && !command_accepted) begin
              access_done      <= 1'b1;
              access_error     <= command_write;

@@ -2,9 +2,9 @@ include = ["signoff/diuca_ntb_1200_spare.limits.toml", "signoff/diuca_ntb.common
 name = "diuca_ntb_1200_spare"
 
 # The base is synthesized from the patched copy with the revision cells, which
-# changes no function, so the bench and the RTL proof take the grade's design
-# file, the patched copy itself.
-design = "build/g1200/design.json"
+# changes no function, so the bench and the RTL proof take the design file of
+# the patched copy itself.
+design = "build/r14/design.json"
 
 [files]
 synth = "build/g1200_spare/synth/diuca_ntb.v"
@@ -37,4 +37,4 @@ output_ns = [0.0, 0.3332]
 [frozen]
 start = "build/flow/final.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "release 1.3 replaces release 1.0 in its slot on the chip, with the same LEF"
+reason = "release 1.4 replaces release 1.0 in its slot on the chip, with the same LEF"
