@@ -190,6 +190,7 @@ The kit's Liberty gives these ratios at the slews and loads seen in the tree (in
 - The segment chains are RVT. A feed and a land buffer give ``C`` of about 108 ps, so the FF offset is 0.50 times 108 minus 0.57 times 48, or +27 ps.
   With SLVT chains it would be 0.57 times 60, or +34 ps.
 - The free-list group is a plain branch of the tree, so it stays on the mean.
+  In release 1.4 the ECO rounds also judge it pin by pin, and a leaf whose free-list pins come more than the round's limit early gets a delay cell (``BUFx2`` LVT) in front of its buffer.
 
 The segment offset is made small at FF on purpose.
 Setup into the segment macros has about 400 ps of slack at FF, so nothing needs a late clock there.

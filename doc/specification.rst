@@ -867,6 +867,10 @@ Release 1.3 is not signed off while its global route row stands, and a new layou
 The spare field and the revision cells are placed as in release 1.3, so later fixes can still be made in metal, and the readiness trial now steps revision 03 to 04, which moves bits 0 and 1 to their ``TIELOx1`` and bit 2 to its ``TIEHIx1``.
 Release 1.0's layout is still built beside it, because its floorplan fixes the pins, its routed DEF starts the frozen check, and its views are those that the list of changes compares against.
 
+Release 1.4's clock tree keeps one root: the tree builder copies no gate of the clock network.
+In run 33 it copied the core clock mux, and the copy drove 469 of the 512 free-list flops and 204 spare flops, so the hand-off Liberty timed lane 2's header inputs up to 29 ps off flat timing and the spare flops left the root that the spare check follows.
+The ECO rounds judge the free list pin by pin (*Diuca-NTB clocking*), because routing left it about 8 ps before the mean and its earliest pins 21 ps before it.
+
 Global placement starts from release 1.3's.
 The patched netlist keeps the names of all but about 130 of release 1.3's 65,240 synthesized cells, yet placed from nothing it landed elsewhere: 133 gcell edges over after the first global route and 47 after repair, all in the window bank under the M7 straps, and setup at -0.5 ps after the ECO rounds (run 32, first layout).
 ``flow/base_place_seed.gz`` holds release 1.3's global placement (written by ``scripts/place_seed.py``), and the placer puts each cell that it names at its old place, puts the new cells among them, and goes on from there in its incremental mode.

@@ -60,7 +60,7 @@ puts "[llength $macro_pins] macro clock pins taken off the clock net"
 # TREE
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_size $sink_cluster_size -sink_clustering_max_diameter $sink_cluster_diameter \
-  {*}$::env(CTS_ARGS)
+  {*}$::env(CTS_ARGS) {*}$clock_tree_args
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)

@@ -37,16 +37,20 @@ for {set round 1} {$round <= 6} {incr round} {
   }
   set limit [expr {$round <= 2 ? $schedule_limit : $last_limit}]
   set off_schedule [llength [lmap {group error} $errors {if {abs($error) > $limit} {set group} else continue}]]
+  set leaves [early_leaves $schedule $balanced_groups $limit]
   set timing_misses [expr {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < $eco_hold_margin || [sta::max_slew_violation_count] > 0}]
-  puts [format "round %d: %d macro clock pins more than %.1f ps off the schedule, timing misses %d" \
-    $round $off_schedule $limit $timing_misses]
-  if {($off_schedule == 0 && !$timing_misses) || $round == 6} {
+  puts [format "round %d: %d macro clock pins more than %.1f ps off the schedule, %d early group leaves, timing misses %d" \
+    $round $off_schedule $limit [llength $leaves] $timing_misses]
+  if {($off_schedule == 0 && $leaves eq {} && !$timing_misses) || $round == 6} {
     break
   }
 
   global_route -start_incremental
-  if {$off_schedule > 0} {
-    correct_schedule $schedule $errors $limit
+  if {$off_schedule > 0 || $leaves ne {}} {
+    if {$off_schedule > 0} {
+      correct_schedule $schedule $errors $limit
+    }
+    delay_leaves $leaves $group_delay_cell
   } else {
     repair_timing -setup -hold -hold_margin $eco_hold_margin {*}$::env(REPAIR_TIMING_ARGS) {*}$::env(ECO_HOLD_ARGS)
     repair_design -slew_margin 10

@@ -485,6 +485,47 @@ proc correct_schedule {schedule errors limit} {
   }
 }
 
+# A group of flops is judged pin by pin. Leaves of the groups that the
+# settings name whose pins have come early on the extracted wires get a delay
+# cell in front of their buffer, which moves every pin of the leaf later.
+# Returns the names of those leaf buffers.
+proc early_leaves {schedule groups limit} {
+  if {$groups eq {}} {
+    return {}
+  }
+  set mean [mean_arrival [unscheduled_flops $schedule]]
+  set leaves {}
+  foreach entry $schedule {
+    if {[dict get $entry group] ni $groups} {
+      continue
+    }
+    foreach iterm [schedule_iterms $entry] {
+      set error [expr {[arrival $iterm] - $mean - [dict get $entry offset]}]
+      if {$error >= -$limit} {
+        continue
+      }
+      set leaf [[driver_iterm [$iterm getNet]] getInst]
+      if {[string match BUF* [[$leaf getMaster] getName]] && [$leaf getName] ni $leaves} {
+        lappend leaves [$leaf getName]
+      }
+    }
+  }
+  return $leaves
+}
+
+# The router makes each name unique with a number of its own.
+proc delay_leaves {leaves cell} {
+  set block [ord::get_db_block]
+  foreach name $leaves {
+    set leaf [$block findInst $name]
+    set input [lindex [lmap iterm [$leaf getITerms] {if {[$iterm isInputSignal]} {set iterm} else continue}] 0]
+    set buffer [insert_buffer -buffer_cell $cell -load_pins [iterm_pin $input] -buffer_name "${name}_delay" \
+      -net_name "${name}_delay_net"]
+    set_dont_touch $buffer
+    puts "leaf $name delayed by [get_full_name $buffer]"
+  }
+}
+
 proc report_schedule {schedule} {
   set mean [mean_arrival [unscheduled_flops $schedule]]
   puts [format "%-16s %8s %8s %8s %8s" group offset built worst pins]

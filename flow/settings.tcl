@@ -99,6 +99,11 @@ set place_args {}
 # pin access of the cells and macros needs the room.
 set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.15 M7 0.15}
 
+# CLOCK TREE
+set clock_tree_args {}
+set balanced_groups {}
+set group_delay_cell BUFx2_ASAP7_75t_L
+
 # ROUTING
 set global_route_args {}
 

@@ -33,3 +33,17 @@ set spare_reach 22.5               ;# 25 um less the 2.4 um spread of a cluster'
 set spare_sample_step 1.0
 set spare_fill_move 12.0
 set spare_fill_limit 40
+
+# CLOCK TREE
+# The tree builder may copy a gate of the clock network. In run 33 it copied
+# the core clock mux, and the copy drove 469 of the 512 free-list flops and
+# 204 spare flops. The hand-off Liberty then timed lane 2's header inputs up
+# to 29 ps off flat timing, and the spare flops left the one core root that
+# the spare check follows. The base keeps one root.
+set clock_tree_args {-no_gate_clones}
+
+# The free list is a plain branch of the balanced tree. Without the copied
+# mux (try S3 of run 33), routing left it 8 ps before the mean, and 124 of its 1,024
+# pins more than 15 ps before it. Its early leaves are delayed in the ECO rounds.
+set balanced_groups {free_list}
+
