@@ -47,3 +47,9 @@ set clock_tree_args {-no_gate_clones}
 # pins more than 15 ps before it. Its early leaves are delayed in the ECO rounds.
 set balanced_groups {free_list}
 
+
+# ECO
+# Sign-off read the scan hop from lane 3's output buffer into the crossing's
+# response register 0.5 ps short of hold at FF in both modes (run 34), where
+# the router counts more than 4 ps to spare.
+set hold_pads [list {u_cdc.response_data\[11\]$_DFF_P_/SI}]
