@@ -486,8 +486,10 @@ Metal-change base
 -----------------
 
 Release 1.3 is the 1200 MHz grade laid out again with spare cells and a revision number set in metal, so that a later fix or stepping changes metal and via layers only.
-It has release 1.1's function and registers at 833 ps and drops into the same slot as releases 1.0 to 1.2: the outline, the pins, their order and layers, and the LEF are release 1.0's.
-``make base-handoff`` puts its views in ``build/g1200_spare/handoff``, and ``make base-changes`` compares each of them with release 1.2's.
+Release 1.4 is the same base laid out again with the repaired ``TAG_READ`` and revision 03, and is what the chip takes now.
+It has release 1.1's function and registers at 833 ps, with the ``TAG_READ`` of *Diuca-NTB interface*, and drops into the same slot as releases 1.0 to 1.3: the outline, the pins, their order and layers, and the LEF are release 1.0's.
+``make base-handoff`` puts its views in ``build/g1200_spare/handoff``, and ``make base-changes`` compares each of them with release 1.0's.
+The table gives release 1.3's views against release 1.2's. Release 1.4 renews every view but the LEF again, and adds no kind of view.
 
 .. list-table::
    :header-rows: 1
@@ -514,7 +516,7 @@ A metal-only change keeps every cell of the base in its place, fill included, an
 * Spare flops are already sinks of the core clock tree, with ``D``, ``SI`` and ``SE`` tied low and outside the chains. A fix that keeps a flop out of scan leaves ``SE`` tied, and its constraints must keep its ``D`` timed in shift mode, as the base's do. A fix that adds a flop to a chain restitches that chain and ties its ``SE`` to the ``scan_en`` tree.
 * The spare clock gate has its clock, enable and test enable tied low. A fix that uses it connects its clock to the nearest leaf net of the core clock and must time the leaf that it loads.
 * Revision. Each of the eight bits of ``REVISION`` in ``ID`` comes from a ``TIEHIx1`` or ``TIELOx1`` of a pair that stands side by side in one row, named ``u_regs.u_revision.g_bit[N].u_high`` and ``u_low``. Stepping a bit moves its net from one cell of the pair to the other. The step changes M1 to M5 and V1 to V4 on the nets of the changed bits and no other net, and M6, M7, V5 and V6 stay as they are.
-* A change is proved metal-only by sign-off's frozen check with ``base_layers``, ``pins`` and ``outline`` kept, starting from the base's routed DEF, as ``make base-revision-trial`` does for a step from 02 to 03 on a scratch copy.
+* A change is proved metal-only by sign-off's frozen check with ``base_layers``, ``pins`` and ``outline`` kept, starting from the base's routed DEF, as ``make base-revision-trial`` does for a step from 03 to 04 on a scratch copy.
 * A fix larger than the field is sized for, for example 24 delay cells for the hold of a segment macro's address, takes spares from farther away or uses gates as delays, and must be timed with that wire.
 
 Estimates

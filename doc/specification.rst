@@ -953,5 +953,5 @@ What the models leave out
 * It uses two credits, that is two non-posted headers, in place of eight. The rules it checks depend on the parking and queue depths being equal to the credit, not on their value.
 * The sizing environment has non-posted traffic only, tracks no tag (every grant is tag 0) and has no completions. It allows one lost grant in the whole run.
 * The other three lanes win at most one grant in a row against lane 0, where round robin allows three.
-* Release, drain and reset are checked only in *tag_protocol*, whose completion path is a queue of two completions between lookup and retire, with no cycle timing. The one-cycle hold of the lookup by ``TAG_READ`` is therefore not modelled.
+* Release, drain and reset are checked only in *tag_protocol*, whose completion path is a queue of two completions between lookup and retire, with no cycle timing. The hold of the lookup by ``TAG_READ``, one cycle or two, is therefore not modelled.
 * In *tag_protocol* software holds one read at a time, and reads that find no abandoned request are left out. A request is told apart from the next one of its requester by one generation bit.
