@@ -1,6 +1,24 @@
 Diuca-NTB release notes
 =======================
 
+Release 1.4
+-----------
+
+Release 1.4 repairs ``TAG_READ`` and raises the revision in ``ID`` to 03.
+In releases 1.0 to 1.3 a ``TAG_READ`` whose read cycle met the allocator's write of the same tag's reverse entry, the cycle after the tag was handed out, returned undefined ``STAGE0`` and ``STAGE1`` beside a ``STAGE2`` that read outstanding.
+In release 1.4 the registers repeat the read cycle in that case, so ``STAGE0`` to ``STAGE2`` show either the tag's previous entry with the state free or the entry of the request that took it with the state outstanding (*Diuca-NTB interface*, Where requests meet).
+Such a ``TAG_READ`` holds the completion lookup for two cycles instead of one.
+
+Release 1.4 is otherwise release 1.3: the function of release 1.1 at 833 ps, laid out as a metal-change base with the same spare field and revision cells, in release 1.0's slot with its outline, pins, pin order and LEF.
+Its layout is new, and its global placement starts from release 1.3's (section TAG_READ repair of *Diuca-NTB specification*).
+Run 35, ``make signoff BASE_SIGNOFF_FLAGS=--record`` in a clean checkout of commit d991058 with an empty build folder, gave SIGNOFF PASS (28 passed), all eleven own checks passed, the spare check included, and the revision step trial passed (``runs/r14_tag_read.rst``). Release 1.4 is nevertheless not signed off: its global route keeps 22 gcell edges over by one track before detailed routing (32 after the first route), against the plan's target of none, as release 1.3's kept 2. The miss stands in ``signoff/pending`` with its cause, and detailed routing leaves no marker.
+
+* ``make signoff`` builds release 1.0's layout as the slot's reference and release 1.4, and signs off release 1.4 alone. Releases 1.0 to 1.3 were last built and signed off by ``make signoff`` at commit 60c799a (run 31).
+* ``make base-revision-trial`` steps a scratch copy from revision 03 to 04 in metal.
+* ``build/g1200_spare/handoff/changes.txt`` compares the views with release 1.0's: the LEF is unchanged, every other view renewed, and the spare list new.
+* The tree builder copies no gate of the clock network, and the ECO rounds delay the early leaves of the free list.
+* Setup slack is +14.1 ps at SS, against +36.8 ps in release 1.3, and hold +3.6 ps at FF. Power reads 97.6 mW and the static drop 1.19% on VDD, both estimates on the typical-only macro views.
+
 Release 1.3
 -----------
 
