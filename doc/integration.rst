@@ -188,7 +188,7 @@ After a core reset the block therefore grants no tag until software has issued `
 To release the tag of a request that its requester has given up, software reads tags with ``TAG_READ`` until the reverse entry shows the request's Requester ID, tag and source port tag with the state outstanding, and then issues ``TAG_RELEASE`` of the same index.
 The release acts only if nothing has happened to the tag since that read, so a late completion that retires the tag, or a new request that takes it, turns the release into no change.
 Software can read the tag again to see the outcome.
-Each ``TAG_READ`` holds the completion path for one cycle, or for two when its tag is handed out while it is under way.
+Each ``TAG_READ`` holds the completion path for one cycle, and for a second cycle when the tag's reverse entry is written in its read cycle.
 
 Software must keep to these rules:
 

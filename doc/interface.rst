@@ -393,7 +393,7 @@ Completion order and latency
 
 Completions leave in the order they were taken.
 A completion taken at edge ``n`` is offered on ``cpl_out_*`` from edge ``n+4`` on, unless ``cpl_out_ready`` stalls it or a ``TAG_READ`` holds its lookup.
-A ``TAG_READ`` holds the lookup for one cycle, or for two when its tag is handed out while it is under way.
+A ``TAG_READ`` holds the lookup for one cycle. It holds it for a second cycle when the tag's reverse entry is written in its read cycle, which can happen only when the tag is handed out while the ``TAG_READ`` is under way.
 With ``cpl_out_ready`` high the path takes and delivers one completion a cycle, less those cycles.
 
 Behind the match stage a completion passes one more stage and then a two-entry output buffer, which drives ``cpl_out_*``.
