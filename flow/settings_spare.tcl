@@ -34,6 +34,14 @@ set spare_sample_step 1.0
 set spare_fill_move 12.0
 set spare_fill_limit 40
 
+# PLACEMENT
+# Routability-driven placement swells cells until the routes that it estimates
+# fill their capacity, which left the global route no room to detour round the
+# window bank and the north band. Aimed at nine tenths of the capacity, the
+# route after repair kept 10, 11 and 14 edges over on three placement seeds,
+# against 22, 29 and 39 (run 36).
+lappend place_args -routability_target_rc_metric 0.9
+
 # CLOCK TREE
 # The tree builder may copy a gate of the clock network. In run 33 it copied
 # the core clock mux, and the copy drove 469 of the 512 free-list flops and
