@@ -50,16 +50,16 @@ diuca_ntb_1200,wire_length_um,759525
 diuca_ntb_1200_spare,bench_completions_per_cycle,1
 diuca_ntb_1200_spare,bench_np_reads_per_cycle,1
 diuca_ntb_1200_spare,bench_requests_per_cycle,4
-diuca_ntb_1200_spare,cell_area_um2,14508.8
+diuca_ntb_1200_spare,cell_area_um2,14547.7
 diuca_ntb_1200_spare,core_area_um2,27057.4
 diuca_ntb_1200_spare,die_area_um2,27787.7
 diuca_ntb_1200_spare,excepted_endpoints,21132
 diuca_ntb_1200_spare,exceptions,16
-diuca_ntb_1200_spare,hold_slack_ns,0.003582
+diuca_ntb_1200_spare,hold_slack_ns,0.003361
 diuca_ntb_1200_spare,max_delays_ns,0.833
 diuca_ntb_1200_spare,period_ns,0.833
-diuca_ntb_1200_spare,power_mw,97.5635
-diuca_ntb_1200_spare,setup_slack_ns,0.014133
+diuca_ntb_1200_spare,power_mw,98.0812
+diuca_ntb_1200_spare,setup_slack_ns,0.015402
 diuca_ntb_1200_spare,synth_cells,65151
 diuca_ntb_1200_spare,timed_endpoints,66138
-diuca_ntb_1200_spare,wire_length_um,812535
+diuca_ntb_1200_spare,wire_length_um,826198
