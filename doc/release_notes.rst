@@ -11,13 +11,14 @@ Such a ``TAG_READ`` holds the completion lookup for two cycles instead of one.
 
 Release 1.4 is otherwise release 1.3: the function of release 1.1 at 833 ps, laid out as a metal-change base with the same spare field and revision cells, in release 1.0's slot with its outline, pins, pin order and LEF.
 Its layout is new, and its global placement starts from release 1.3's (section TAG_READ repair of *Diuca-NTB specification*).
-Run 35, ``make signoff BASE_SIGNOFF_FLAGS=--record`` in a clean checkout of commit d991058 with an empty build folder, gave SIGNOFF PASS (28 passed), all eleven own checks passed, the spare check included, and the revision step trial passed (``runs/r14_tag_read.rst``). Release 1.4 is nevertheless not signed off: its global route keeps 22 gcell edges over by one track before detailed routing (32 after the first route), against the plan's target of none, as release 1.3's kept 2. The miss stands in ``signoff/pending`` with its cause, and detailed routing leaves no marker.
+Run 36, ``make signoff BASE_SIGNOFF_FLAGS=--record`` in a clean checkout of commit c1a28b9 with an empty build folder, gave SIGNOFF PASS (29 passed), all eleven own checks passed, the spare check included, and the revision step trial passed (``runs/r14_tag_read.rst``). Release 1.4 is nevertheless not signed off: its global route keeps 10 gcell edges over by one track before detailed routing (20 after the first route), against the plan's target of none, as release 1.3's kept 2. The miss stands in ``signoff/pending`` with its cause, and detailed routing leaves no marker.
 
 * ``make signoff`` builds release 1.0's layout as the slot's reference and release 1.4, and signs off release 1.4 alone. Releases 1.0 to 1.3 were last built and signed off by ``make signoff`` at commit 60c799a (run 31).
 * ``make base-revision-trial`` steps a scratch copy from revision 03 to 04 in metal.
 * ``build/g1200_spare/handoff/changes.txt`` compares the views with release 1.0's: the LEF is unchanged, every other view renewed, and the spare list new.
 * The tree builder copies no gate of the clock network, and the ECO rounds delay the early leaves of the free list.
-* Setup slack is +14.1 ps at SS, against +36.8 ps in release 1.3, and hold +3.6 ps at FF. Power reads 97.6 mW and the static drop 1.19% on VDD, both estimates on the typical-only macro views.
+* Routability-driven placement aims at nine tenths of the routing capacity, which took the global route from 22 edges over to 10.
+* Setup slack is +15.4 ps at SS, against +36.8 ps in release 1.3, and hold +3.4 ps at FF. Clock insertion is 330.0 ps at SS, and reverse bank 2's write clock is 14.3 ps off its table entry at FF. Power reads 98.1 mW and the static drop 1.19% on VDD, both estimates on the typical-only macro views.
 
 Release 1.3
 -----------

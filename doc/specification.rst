@@ -874,6 +874,8 @@ The ECO rounds judge the free list pin by pin (*Diuca-NTB clocking*), because ro
 Global placement starts from release 1.3's.
 The patched netlist keeps the names of all but about 130 of release 1.3's 65,240 synthesized cells, yet placed from nothing it landed elsewhere: 133 gcell edges over after the first global route and 47 after repair, all in the window bank under the M7 straps, and setup at -0.5 ps after the ECO rounds (run 32, first layout).
 ``flow/base_place_seed.gz`` holds release 1.3's global placement (written by ``scripts/place_seed.py``), and the placer puts each cell that it names at its old place, puts the new cells among them, and goes on from there in its incremental mode.
+Routability-driven placement aims at nine tenths of the routing capacity in release 1.4, because aimed at all of it the placer left the global route no room to detour over bank 1, where M6 is the only horizontal layer and the completion path crosses the bank.
+Over three placement seeds the route after repair kept 10, 14 and 11 edges over, against 22, 29 and 39 (run 36).
 
 Protocol models
 ---------------

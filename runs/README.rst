@@ -332,6 +332,15 @@ Placement and global-route figures come from the router's estimates, extracted f
      - 0
      - 0 (drc passed)
      - 14,509
+   * - 36
+     - ``make signoff BASE_SIGNOFF_FLAGS=--record`` in a clean checkout of commit c1a28b9, 79 minutes: release 1.0 byte for byte, release 1.4 placed with the routing aim at nine tenths, SIGNOFF PASS (29 passed), eleven own checks and the revision step trial passed
+     - +15.4 (sign-off)
+     - 0.0
+     - +3.4 (sign-off, FF)
+     - 20 (10 after repair)
+     - 0
+     - 0 (drc passed)
+     - 14,548
 
 Runs 1 to 3 time the functional mode only. Runs 4 and later time both modes at both corners in every stage after the clock tree, and their WNS is the worst of the four.
 The cell area counts standard cells without taps and fill. The macros add 3,853 um2.
@@ -352,7 +361,7 @@ Records:
 - ``r10_release.rst``: run 14, the release run of 1.0 from a clean checkout, the same layout as run 12.
 - ``r11_eco1.rst``: runs 15 to 18, release 1.1 as an ECO on the 1.0 layout: the patch, the refused reuse, the clock of the new gate, and the goal on rerouted nets with the held route of runs 17 and 18, with ``r11_eco1_cells.png``, the cells that the ECO added (``make eco-pictures``).
 - ``r13_base.rst``: runs 28 to 31, the metal-change base of release 1.3: the lattice of spare clusters and its hole, the fill, the tries at the global route, the shift constraints, the sign-off and the revision step trial of run 30, and the release run from a clean checkout (run 31), with ``r13_base_layout.png``, ``r13_base_placement_units.png``, ``r13_base_congestion.png`` and ``r13_base_spare_cells.png`` (made by ``make base-pictures`` at commit 60c799a).
-- ``r14_tag_read.rst``: runs 32 to 35, release 1.4 with the repaired ``TAG_READ``: the placement from nothing and from release 1.3's, the copied clock mux, the free list's early leaves, the hold pad, and the release run from a clean checkout (run 35), with ``r14_tag_read_layout.png``, ``r14_tag_read_placement_units.png``, ``r14_tag_read_congestion.png`` and ``r14_tag_read_spare_cells.png`` (``make base-pictures``).
+- ``r14_tag_read.rst``: runs 32 to 36, release 1.4 with the repaired ``TAG_READ``: the placement from nothing and from release 1.3's, the copied clock mux, the free list's early leaves, the hold pad, the release run from a clean checkout (run 35) and the placement's routing aim (run 36), with ``r14_tag_read_layout.png``, ``r14_tag_read_placement_units.png``, ``r14_tag_read_congestion.png`` and ``r14_tag_read_spare_cells.png`` (``make base-pictures``).
 - ``r12_grade_1200.rst``: runs 21 to 27, the 1200 MHz grade of release 1.2: release 1.0's settings at 833 ps, the tries to the global route, the plan's and the review's settings, the sign-off of run 25, the route without slack weighting (run 26) and the release run from a clean checkout (run 27), with ``r12_grade_layout.png``, ``r12_grade_placement_units.png`` and ``r12_grade_congestion.png`` (``make grade-pictures``).
 
 Pictures of run 14, which are the same files as run 12's, made by ``make pictures`` (``scripts/layout_pictures.py``):

@@ -1,4 +1,4 @@
-Runs 32 to 35: release 1.4, the repaired TAG_READ
+Runs 32 to 36: release 1.4, the repaired TAG_READ
 =================================================
 
 Release 1.4 repairs ``TAG_READ`` (section TAG_READ repair of the specification) and lays the patched copy out anew as a metal-change base, with the base's settings, spare field, revision cells and slot.
@@ -107,7 +107,7 @@ Run 35: make signoff from a clean checkout
 
 Run 35 is ``make signoff BASE_SIGNOFF_FLAGS=--record`` in a clean checkout of commit d991058 with an empty build folder, 69 minutes.
 It built release 1.0's layout byte for byte (``final.def`` c14eb511...) beside release 1.4's (``final.def`` 5aa6ccb3..., the same file as the ECO stage of try G with the hold pad, run in an experimental folder), and proved release 1.4's netlists in three steps.
-The global route kept 32 edges and 22 after repair, twelve where M6 is the only horizontal layer over the reverse banks and on the north edge above them, eight in the window bank west of its middle, one vertical and one more on the north edge (``runs/r14_tag_read_congestion.png``). Detailed routing left no marker.
+The global route kept 32 edges and 22 after repair, twelve where M6 is the only horizontal layer over the reverse banks and on the north edge above them, eight in the window bank west of its middle, one vertical and one more on the north edge. Detailed routing left no marker.
 
 .. code-block:: text
 
@@ -169,10 +169,107 @@ The release run followed on the same build, ``signoff run signoff/diuca_ntb_1200
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS diuca_ntb_1200_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Run 36: the placement's routing aim
+-----------------------------------
+
+Run 35's global route kept 22 edges over after repair.
+M6 is the only horizontal layer over the reverse banks, and over bank 1 every M6 gcell from the bank's foot to the north edge was full.
+In the north band 442 signal nets have pins on both sides of bank 1: the completion header on its way from the ``cpl_in`` pins in the west half to the ``cpl_out`` pins in the east half, bank 0's read data on its way to the read select beside bank 1's pins, the selected entry on its way back to the hold register, and the write data to bank 0.
+The completion stages were split across the bank bit by bit, so that some bits crossed it between every two stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - try
+     - change
+     - edges over, first route and after repair
+   * - R1
+     - the completion path's back end (C2, C3, the held entry and the output slots, 632 cells) held in a region east of bank 1 (x 77 to 126 um, y 175 to 203 um)
+     - 250 and 553; the crossing traffic moved under bank 1 (x 60 to 80 um, y 140 to 170 um), and setup was -166 ps after repair; dropped
+   * - R2
+     - the 73 port buffers that the legalizer had put beside a macro moved to the side of the logic that they serve, so that their nets cross the macro once
+     - 42 and 23; dropped
+   * - R5
+     - R3, with the core grid's M6 straps stopped at each reverse bank and two strap pairs of the bank's own over it (16.2 um pitch)
+     - 33 and 19, now in the gcell column at bank 1's west edge. Routed again on R3's placement, the first route kept 19 edges with the straps across the banks and 42 with them stopped; dropped
+   * - B2, B3
+     - run 35's settings, placement seeds 2 and 3
+     - 79 and 29, 76 and 39 (run 35, seed 1: 32 and 22)
+   * - R3
+     - routability-driven placement aimed at nine tenths of the routing capacity in place of all of it, seeds 1, 2 and 3
+     - 20 and 10, 43 and 14, 24 and 11
+
+The placer swells cells where the routes that it estimates are full, and stops when they just fit, so the global route had no room left to detour.
+Aimed at nine tenths, it kept fewer edges over on each of three seeds, and R3 at seed 1 ended the ECO rounds at +18.6 ps of setup and +4.1 ps of hold at the router, against +10.5 and +4.1 ps for run 35.
+The base's settings now carry the aim (commit c1a28b9), and the other tries were dropped.
+
+Run 36 is ``make signoff BASE_SIGNOFF_FLAGS=--record`` in a clean checkout of commit c1a28b9 with an empty build folder, 79 minutes.
+It rebuilt release 1.0's layout byte for byte (``final.def`` c14eb511...) and built release 1.4 (``final.def`` bbe24f40..., the same file as try R3 at seed 1), and all three equivalence steps passed.
+The global route kept 20 edges and 10 after repair: seven at the edges of bank 1 and on the north edge above it, three at bank 2's pin face, one in the window bank (``r14_tag_read_congestion.png``, now of run 36, as are the other pictures of release 1.4). Detailed routing left no marker.
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed, 803 s
+   PASS  ir           2 of 2 items passed, 2030 s
+   SIGNOFF PASS diuca_ntb_1200_spare: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+   figures: ... cell_area_um2=14548 wire_length_um=8.262e+05 power_mw=98.081 period_ns=0.833 setup_slack_ns=0.015402 hold_slack_ns=0.003361 ...
+
+All eleven own checks passed beside the sign-off, and the revision step trial stepped 03 to 04 (``frozen 7 of 7``, ``revision read 04 expected 04 pass``).
+The list of changes against release 1.0 reads the LEF unchanged and every other view renewed.
+The release run followed on the same build, ``signoff run signoff/diuca_ntb_1200_spare.toml --release`` in the project's usual folder at commit 2898fff, which adds only run 36's record (49 minutes):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  frozen       3 of 3 items passed, 545 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS diuca_ntb_1200_spare: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 35
+     - run 36
+   * - global route, first and after repair
+     - 32, 22
+     - 20, 10
+   * - setup slack, SS (router after the ECO rounds, then sign-off)
+     - +10.5, +14.1 ps
+     - +18.6, +15.4 ps
+   * - hold slack, FF (sign-off)
+     - +3.6 ps
+     - +3.4 ps
+   * - clock insertion, SS and FF
+     - 312.6, 185.3 ps
+     - 330.0, 196.0 ps
+   * - skew among unscheduled flops, SS and FF
+     - 47.5, 33.7 ps
+     - 36.9, 32.6 ps
+   * - worst schedule miss, SS and FF
+     - 11.1 ps (reverse bank 2 read), 10.1 ps (free list)
+     - 8.2 ps (free list), 14.3 ps (reverse bank 2 write)
+   * - hold buffers, SLVT cells
+     - 5.97%, 7.61%
+     - 6.08%, 7.11%
+   * - power, static drop VDD and VSS (estimates)
+     - 97.6 mW, 1.19%, 1.04%
+     - 98.1 mW, 1.19%, 1.04%
+   * - wire, placed cells
+     - 812,535 um, 89,373
+     - 826,198 um, 89,872
+   * - hand-off views against flat timing, worst
+     - 6.7 ps
+     - 1.8 ps (``cpl_in_tag[3]``, hold)
+
+The router's 8 ps of setup gained at the ECO rounds came out as 1.3 ps at sign-off, whose worst path is ``xbar_ready[2]`` into lane 2's output buffer pointer (``buffer_read_pointer[4]``).
+The swollen cells lengthened the wire by 1.7% and the clock tree by 17 ps at SS, and reverse bank 2's write clock came 14.3 ps off its table entry at FF, against a tolerance of 15 ps.
+
 What failed or was not run
 --------------------------
 
-* The global route target is missed (``signoff/pending``). Three placements were routed for release 1.4 (runs 32 and 33, try S3 and run 34 on run 33's placement); none came near release 1.3's 2 edges.
+* The global route target is missed (``signoff/pending``). Release 1.4 was placed from nothing (run 32), from release 1.3's placement (runs 33 to 35) and with the routing aim at nine tenths on three seeds (run 36), and tries R1, R2 and R5 changed the completion path's place, the port buffers and the grid over the banks. The best, run 36, keeps 10 edges against release 1.3's 2.
 * Run 32 and tries S2 and S4 were not signed off, and run 34's sign-off was stopped after its RTL check.
 * The bench's new run was not run on the four-state simulator, and covers one lane, no competing request for the tag and no completion in flight during the read.
-* Release 1.4 has 22.7 ps less setup slack than release 1.3 at SS. The window bank and the reverse banks are where its routes crowd.
+* Release 1.4 has 21.4 ps less setup slack than release 1.3 at SS. The window bank and the reverse banks are where its routes crowd.
+* Tries R1, R2, R5, B2, B3 and R3 at seeds 2 and 3 were taken to the global route (R3 at seed 1 to the end of the flow) and not signed off. The placement seeds were compared at the router's global route only.
